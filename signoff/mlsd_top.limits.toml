@@ -1,0 +1,62 @@
+# Arve-MLSD top: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# twice the estimate of 20,000 cells of the top's own
+cells = 40000
+
+# 3% static drop on each rail, 2% of it in the top
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "bypass"]
+period_ns = 0.9035
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func", "bypass"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# scan shift at 200 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# the FFE abuts
+[[timing.port]]
+name = "smp_*"
+modes = ["func", "bypass"]
+input_ns = [0.0, 0.36]
+
+# the FEC sits across the lane
+[[timing.port]]
+name = "dec_*"
+modes = ["func", "bypass"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["func", "bypass"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# one decision for every sample lane in every cycle of the sustained workload
+[[goal]]
+figure = "bench_symbols_per_cycle"
+min = 48
+
+# 13 core cycles from sample pins to decision pins at warm-up depth 4, one more per added symbol
+[[goal]]
+figure = "latency_depth_adjusted_cycles"
+value = "bench_latency_cycles - max(0, bench_warmup_depth - 4)"
+max = 13
