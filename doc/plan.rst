@@ -1,0 +1,244 @@
+Arve-MLSD plan
+==============
+
+Arve-MLSD is the maximum-likelihood sequence detector of one 53.125 GBd PAM4
+line receive lane. Every core cycle it takes 48 equalized samples from the FFE
+and returns 48 Gray-coded decisions, 106.25 Gb/s at 1.10677 GHz. The residual
+ISI after the FFE is one post-cursor tap, so the trellis has four states and
+the state is the previous symbol. The chip carries eight instances. The block
+is hardened on ASAP7 as twelve identical tiles under a top, with no macros and
+about 330,000 placed cells. The ports, formats and register behaviour are
+specified in ``interface.rst``. This page explains how the detector is built
+and derives its sizes and margins.
+
+Detection scheme
+----------------
+
+The 48 samples of one cycle form a block, and tile j decides symbols 4j to
+4j+3. A tile sees its four samples and D more on each side, where D is the
+warm-up depth. Two ACS arrays run over the window, a forward one from the
+left edge through the first two owned symbols and a backward one from the
+right edge through the last two, both starting from zero metrics. A merge
+adds the two metrics of each state at the boundary between the second and
+third owned symbols, takes the best state and reads the four decisions from
+the survivors next to the boundary. Register exchange is kept only where it
+yields owned symbols (the last forward step and the last two backward steps).
+A tile therefore holds 2(D+2) ACS steps, 12 at D = 4.
+
+The windows are cut from one extended sequence, which is the last D lanes of
+the previous block, the current block and the first D lanes of the next block.
+The distributor holds the block before in its history register and keeps the
+last D lanes of the one before that in a tail register, so every window exists
+at one edge.
+
+Modulo metrics
+~~~~~~~~~~~~~~
+
+Path metrics are 9 bits modulo 512 and compared by the sign of their
+difference. After any step the four metrics lie within one branch metric (63)
+of their minimum, because every state can be reached from the best one. The
+candidates of one compare therefore spread by at most 126, and so do the merge
+sums, both below the 256 that the modulo compare can order. Nothing is
+normalized.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Cycle (D = 4)
+     - Unit
+     - Registers at the end of the cycle
+   * - 1
+     - distributor
+     - input register, at the hub's west side
+   * - 2
+     - distributor
+     - history and tail registers
+   * - 3
+     - top wiring
+     - tile window registers, after the bus has crossed the die
+   * - 4
+     - tile
+     - branch metrics of ACS step 1
+   * - 5 to 10
+     - tile
+     - path metrics and survivors, one step a cycle in both arrays
+   * - 11
+     - tile
+     - merge decisions and sums
+   * - 12
+     - assembler, tile
+     - output register at the hub's east side, low-margin flags
+   * - 13
+     - register bank
+     - low-margin counters
+
+Step k takes its sample through k-1 delay registers and registers its 16
+branch metrics one cycle ahead of its ACS, so the ACS cycle holds only the
+compares, the select and the survivor fan-out. Each compare takes bit 8 of
+PM(a) + BM(a) - PM(b) - BM(b) from a carry-save stage, which avoids forming
+the sums before comparing them. The low-margin test is registered one cycle
+after the decisions because it only feeds the counters.
+
+The latency is D + 8 cycles, 12 at D = 4, against the bound of 13. The spare
+cycle is held in reserve for the transport or the decision hop, and has not
+been spent.
+
+Sizes
+-----
+
+Flops of a tile at D = 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Flops
+     - Derivation
+   * - window register
+     - 84
+     - 12 samples of 7 bits
+   * - sample delay registers
+     - 210
+     - 7 x (0 + 1 + ... + 5) in each array
+   * - level and threshold registers
+     - 135
+     - 128 level bits and 7 threshold bits
+   * - branch metrics
+     - 1,152
+     - 12 steps x 16 x 6
+   * - path metrics
+     - 432
+     - 12 steps x 4 x 9
+   * - survivors
+     - 32
+     - 8 forward, 8 and 16 backward
+   * - merge
+     - 47
+     - 8 decisions, 36 sum bits, best state and flag
+   * - total
+     - 2,092
+     -
+
+With six chains a tile chain holds about 350 flops at D = 4 and about 470 at
+D = 6, both within the 500-flop limit, so the tile's scan ports do not change
+with D.
+
+The cell counts from trial synthesis, and the choice of D that follows from
+them, are recorded below once synthesis has run.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Port
+     - func, bypass
+     - shift
+   * - core_clk
+     - core_clk
+     - 903.5 ps
+     - 5 ns
+   * - pclk
+     - pclk
+     - 10 ns, asynchronous
+     - 5 ns
+
+The core clock enters at the notch's inner corner. The top's tree feeds the
+hub's registers and twelve clock gates, one beside each tile's clock pin. A
+gate's enable is low in bypass, and scan_en opens it. The tree delivers the
+tile clock pins early by the tile's own insertion delay, so tile and hub
+registers are clocked together. The input and output registers each sit on
+one balanced branch, because their ports are timed from the mean arrival at
+those registers.
+
+All crossings are in the register bank. The levels and thresholds are held in
+pclk-domain transfer registers and taken into the core by a four-phase
+request and acknowledge. The counters come back the same way through a
+core-side hold register. The bypass control and the status bits are
+synchronized levels.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Budget
+   * - core cycle
+     - 903.5 ps less 27 ps setup uncertainty and a 5% derate on cells and
+       nets, about 833 ps of nominal path delay
+   * - ACS step
+     - carry-save compares, select and survivor fan-out, about 680 ps of LVT
+       logic at SS
+   * - transport
+     - hub to the farthest tile corner, about 280 um routed, one cycle
+   * - decision hop
+     - merge column of tiles 0 and 9 to the output register, about 260 um,
+       one cycle
+   * - sample input
+     - 360 ps of the cycle is outside, which leaves about 470 ps from the pin
+       to the input register
+   * - decision output
+     - 450 ps outside, which leaves about 380 ps from the output register to
+       the pin
+   * - APB
+     - 4.5 ns in and out of a 10 ns cycle
+
+Floorplan
+---------
+
+The outline is a rectangle of 3 x 5 slots with the north-east 1 x 2 slots cut
+away for the lane's CDR and clock divider. Twelve slots hold tiles and the
+thirteenth, next to the notch's inner corner, holds the top's own logic (the
+hub). Channels are 10 um wide against the limit of 12 um.
+
+::
+
+            col 0      col 1      col 2
+   row 4  | tile 0  | tile 1  |  CDR notch
+   row 3  | tile 2  | tile 3  |
+   row 2  | tile 4  |   hub   | tile 5   -> dec pins
+   row 1  | tile 6  | tile 7  | tile 8
+   row 0  | tile 9  | tile 10 | tile 11
+
+The samples enter on the west edge at row 2 and the decisions leave on the
+east edge at row 2. APB and scan use the south edge, and core_clk and
+core_rst_n enter on the notch's south edge at its inner corner. The hub sits
+at the centroid of the L, so the sample, level and clock nets radiate from
+one place and the farthest tiles (0, 9 and 11) are one column and two rows
+away.
+
+Inside a tile the x axis follows the window. Forward steps fill the left half
+in step order, backward steps the right half in reverse order, and the merge
+is in the centre. Each step's path-metric and survivor flops form a
+bit-sliced column, bit-major, placed by script, with the metric and compare
+logic placed around them. All signal pins are on the tile's north edge, and
+the sample pins stand above the column that first uses them. Tiles in rows 3
+and 4 are mirrored about the x axis so that their pins face the hub's row.
+
+Tiles route on M1 to M5. The top routes up to M7, so its buses fly over the
+tiles on M6 and M7, with repeaters and clock gates in the channels. M8 and M9
+carry only power.
+
+Power
+-----
+
+The tile grid is M1 and M2 rails with M5 straps, which are the tile's supply
+pins. The top adds M6 straps at most 16 um apart and M7 straps at most 25 um
+apart over the tiles, then M8 and M9 straps fed by bump pads on M9 at a 50 um
+pitch for each rail. The static drop limit of 3% is shared out as 1% inside
+the tile and 2% in the top. The tile's own check is fed where the top's M6
+straps cross its M5 straps, so the run along M5 counts in the tile's share.
+The M6 straps stand at the same offsets in every tile slot, symmetric about
+the tile's mid-height, so that a mirrored tile sees the same feed points and
+every slot matches the tile's own check.
