@@ -226,8 +226,8 @@ The four decisions of the tile are its window positions D to D+3:
 
 The margin of a block in a tile is the smallest (sum[s] - sum[s*]) modulo
 512 over s other than s*, and the tile flags low margin when the margin is at
-most MARGIN. All four sums equal (an all-zero window) gives a margin of 0, so
-the flag is set.
+most MARGIN. An all-zero window gives sum[s] = sum[3-s] by symmetry, so the
+two smallest sums are equal, the margin is 0 and the flag is set.
 
 Timing
 ------
@@ -277,10 +277,11 @@ The register bank holds the levels, the slicer threshold and the margin
 threshold in core-side registers. Every tile copies them into its own level
 register on every tile clock edge. Step k of a block takes its branch metrics
 from the levels that the tile's level register holds in the cycle before edge
-3 + k, that is, the levels present in the tile at edge 2 + k. The margin test
-of a block uses the margin threshold present in the tile at edge D + 7. So a
-level change that reaches the tiles at edge m is used by step k of block t
-exactly when 2 + k >= m - n_t, counting n_t as the block's edge 1. The steps
+3 + k, that is, the levels loaded into the tile at or before edge 2 + k. The
+margin test of a block uses the margin threshold loaded at or before edge
+D + 7. Counted in absolute edges, a change that the tile level registers take
+at edge m is used by step k of a block sampled at the pins at edge n exactly
+when n + 1 + k >= m. The steps
 of a block that use the new levels are always its last steps, the same k in
 both arrays, and every tile changes at the same edge. dec_valid stays high
 through a change.
