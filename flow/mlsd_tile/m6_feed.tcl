@@ -1,0 +1,51 @@
+# The top's M6 straps over a tile, which feed the tile's M5 straps where they cross them.
+# The offsets count from the tile's mid-height, so a copy mirrored about x (rows 3 and 4) sees the same straps.
+# VSS lies at mid-height and every 16 um from it, VDD halfway between, so each rail has a strap every 16 um.
+
+set m6_pitch 16.0
+set m6_offset {VSS 0.0 VDD 8.0}
+set m6_width 0.288
+
+# centre lines of one net's straps, in um from the tile's lower edge, for a tile of this height
+# whose M5 straps run from bottom to top (the core's lower and upper edges)
+proc m6_strap_lines {net height bottom top} {
+    global m6_pitch m6_offset m6_width
+    set middle [expr {$height / 2.0}]
+    set reach [expr {int(ceil($height / $m6_pitch)) + 1}]
+    set lines {}
+    for {set step -$reach} {$step <= $reach} {incr step} {
+        set y [expr {$middle + [dict get $m6_offset $net] + $step * $m6_pitch}]
+        if {$y - $m6_width / 2 >= $bottom && $y + $m6_width / 2 <= $top} {
+            lappend lines $y
+        }
+    }
+    return $lines
+}
+
+# feed points {net layer x y} in um: the centre of each crossing of a top strap with one of the tile's M5 straps
+proc m6_feed_points {} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set height [expr {([$die yMax] - [$die yMin]) / $micron}]
+    set points {}
+    foreach net {VDD VSS} {
+        set lines [m6_strap_lines $net $height [expr {[$core yMin] / $micron}] [expr {[$core yMax] / $micron}]]
+        set straps {}
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+                    continue
+                }
+                lappend straps [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
+            }
+        }
+        foreach x [lsort -real -unique $straps] {
+            foreach y $lines {
+                lappend points [list $net M5 [format %.3f $x] [format %.3f $y]]
+            }
+        }
+    }
+    return $points
+}
