@@ -4,6 +4,9 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
+if {$mode ni {func shift}} {
+    error "mlsd_tile has the modes func and shift, not $mode"
+}
 
 # core_clk
 # The tile's clock port carries core_clk; scan shifts at 200 MHz.
