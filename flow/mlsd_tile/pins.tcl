@@ -85,6 +85,9 @@ foreach {pin want} $singles {
 if {[dict size $slot_of] != [llength [get_ports *]]} {
     error "pins.tcl places [dict size $slot_of] of [llength [get_ports *]] ports"
 }
+# The location is the pin's centre, so it stands half its length below the edge to lie inside the die.
+set pin_length 0.144
 dict for {pin slot} $slot_of {
-    place_pin -pin_name $pin -layer M3 -location [list [expr {$track_offset + $slot * $slot_pitch}] $edge] -pin_size {0.018 0.144}
+    place_pin -pin_name $pin -layer M3 -location [list [expr {$track_offset + $slot * $slot_pitch}] [expr {$edge - $pin_length / 2}]] \
+        -pin_size [list 0.018 $pin_length]
 }
