@@ -256,7 +256,7 @@ samples a block at the pins (edge 1).
    * - 4 + k
      - path metrics and survivors of step k
    * - D + 7
-     - tile decisions (and the merge sums for the margin test)
+     - tile decisions and the margin of the block
    * - D + 8
      - output register: dec_data and dec_valid
    * - D + 8

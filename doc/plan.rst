@@ -68,7 +68,7 @@ Pipeline and latency
      - path metrics and survivors, one step a cycle in both arrays
    * - 11
      - tile
-     - merge decisions and sums
+     - merge decisions and margin
    * - 12
      - assembler, tile
      - output register at the hub's east side, low-margin flags
@@ -118,10 +118,10 @@ Flops of a tile at D = 4:
      - 32
      - 8 forward, 8 and 16 backward
    * - merge
-     - 47
-     - 8 decisions, 36 sum bits, best state and flag
+     - 16
+     - 8 decisions, 7 margin bits and the flag
    * - total
-     - 2,092
+     - 2,061
      -
 
 With six chains a tile chain holds about 350 flops at D = 4 and about 470 at
