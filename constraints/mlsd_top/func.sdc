@@ -1,0 +1,4 @@
+# mlsd_top in functional operation: bypass is left live, so its gating checks and select paths are timed
+
+set mode func
+source [file join [file dirname [info script]] mlsd_top.sdc]
