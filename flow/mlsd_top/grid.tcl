@@ -1,0 +1,195 @@
+# Power grid from the cell rails to bump pads on M9. The tiles' supply pins are their M5 straps, which the top's
+# M6 straps cross at the tile's own feed lines (m6_feed.tcl). M7 runs over everything, M8 and M9 carry the bumps.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE
+
+# rails and M5 straps of the top's own rows, in the hub, the channels and the margins
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+
+# M6 feed lines
+# Over each tile the straps lie on the tile's own feed lines, mirrored with the tile, so every slot matches the
+# tile's drop check. The channels and margins get lines of their own wherever one net's lines would stand more
+# than 16 um apart, kept clear of the tiles' M5 so that no tile gets a feed that its own check lacks. The strip
+# under the notch in column 2 gets a line of each net.
+set m6_limit [dbu 16.0]
+set m6_clear [dbu 0.6]
+set m6_half [expr {[dbu $m6_width] / 2}]
+set tile_m5 {}
+foreach mpin [[$tile_master findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M5"} {
+            lappend tile_m5 [$box yMin] [$box yMax]
+        }
+    }
+}
+set strap_bottom [tcl::mathfunc::min {*}$tile_m5]
+set strap_top [tcl::mathfunc::max {*}$tile_m5]
+set core_box [$block getCoreArea]
+
+# bands free of tiles, bottom to top, as {low high}
+set bands {}
+set low [expr {[$core_box yMin] + $m6_half}]
+foreach base $row_y {
+    lappend bands [list $low [expr {$base + $strap_bottom - $m6_clear}]]
+    set low [expr {$base + $strap_top + $m6_clear}]
+}
+lappend bands [list $low [expr {[$core_box yMax] - $m6_half}]]
+set strip_low [expr {[lindex $row_y 2] + $tile_height + $m6_clear}]
+set strip_high [expr {$notch_y - $core_space - $m6_half}]
+
+set m6_lines {}
+foreach net {VDD VSS} {
+    set lines {}
+    foreach row {0 1 2 3 4} {
+        set base [lindex $row_y $row]
+        foreach line [m6_strap_lines $net [um $tile_height] [um $strap_bottom] [um $strap_top]] {
+            set line [dbu $line]
+            lappend lines [expr {$row >= 3 ? $base + $tile_height - $line : $base + $line}]
+        }
+    }
+    set share [expr {$net eq "VDD" ? 1 : 2}]
+    lappend lines [expr {$strip_low + $share * ($strip_high - $strip_low) / 3}]
+    set lines [lsort -integer $lines]
+
+    # fill each gap over the limit evenly, then pull the new lines into the band that holds the gap
+    set filled {}
+    set previous [$core_box yMin]
+    foreach line [concat $lines [$core_box yMax]] {
+        set gap [expr {$line - $previous}]
+        set parts [expr {($gap + $m6_limit - 1) / $m6_limit}]
+        for {set part 1} {$part < $parts} {incr part} {
+            set want [expr {$previous + $part * $gap / $parts}]
+            foreach band $bands {
+                lassign $band band_low band_high
+                if {$band_low <= $line && $band_high >= $previous} {
+                    set want [expr {min(max($want, $band_low), $band_high)}]
+                }
+            }
+            lappend filled $want
+        }
+        lappend filled $line
+        set previous $line
+    }
+    dict set m6_lines $net [lsort -integer -unique [lrange $filled 0 end-1]]
+}
+
+# no two lines of different nets closer than a micron, no gap of one net over the limit
+foreach vdd [dict get $m6_lines VDD] {
+    foreach vss [dict get $m6_lines VSS] {
+        if {abs($vdd - $vss) < [dbu 1.0]} {
+            error "M6 lines of VDD at [um $vdd] and VSS at [um $vss] are too close"
+        }
+    }
+}
+dict for {net lines} $m6_lines {
+    foreach below [lrange $lines 0 end-1] above [lrange $lines 1 end] {
+        if {$above - $below > $m6_limit} {
+            puts "M6 $net lines at [um $below] and [um $above] stand more than 16 um apart"
+        }
+    }
+}
+
+set m6_count 0
+dict for {net lines} $m6_lines {
+    foreach line $lines {
+        add_pdn_stripe -grid top -layer M6 -width $m6_width -nets $net -number_of_straps 1 \
+            -pitch [um $die_height] -offset [um [expr {$line - [$core_box yMin]}]]
+        incr m6_count
+    }
+}
+puts "M6 straps: $m6_count"
+
+# M7 over everything, each rail every 24 um
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 11.456 -pitch 24.0 -offset 6.0
+
+# M8 and M9 every 25 um, alternating, so each rail has a strap every 50 um both ways and a bump where its M8 and
+# M9 straps cross
+set bump_pitch 50.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 21.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 23.0 -extend_to_boundary
+
+# The default via arrays break the kit's cut spacing from V6 up, so the cuts keep these pitches.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles: their M5 straps meet the M6 lines
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mlsd_tile -halo {0 0 0 0}
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+pdngen
+
+# bumps
+# A 16 um pad on M9 wherever a net's M8 and M9 straps cross, which puts each rail's bumps 50 um apart both ways,
+# the two rails offset by half that. The pads are the nets' pins, and so the power sources of the drop check.
+set pad_half [dbu 8.0]
+proc pad_inside {box} {
+    global core_box notch_x notch_y core_space
+    lassign $box x1 y1 x2 y2
+    if {$x1 < [$core_box xMin] || $y1 < [$core_box yMin] || $x2 > [$core_box xMax] || $y2 > [$core_box yMax]} {
+        return 0
+    }
+    expr {$x2 <= $notch_x - $core_space || $y2 <= $notch_y - $core_space}
+}
+set bumps {}
+foreach net {VDD VSS} {
+    set verticals {}
+    set horizontals {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            switch [[$box getTechLayer] getName] {
+                M9 { lappend verticals [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]] }
+                M8 { lappend horizontals [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]] }
+            }
+        }
+    }
+    set term [$block findBTerm $net]
+    if {$term eq "NULL"} {
+        set term [odb::dbBTerm_create [$block findNet $net] $net]
+    }
+    foreach pin [$term getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    $term setIoType INOUT
+    $term setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+    set pads [odb::dbSWire_create [$block findNet $net] ROUTED]
+    set m9 [[ord::get_db_tech] findLayer M9]
+    foreach vertical $verticals {
+        lassign $vertical x y_min y_max
+        foreach horizontal $horizontals {
+            lassign $horizontal y x_min x_max
+            if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} {
+                continue
+            }
+            set box [list [expr {$x - $pad_half}] [expr {$y - $pad_half}] [expr {$x + $pad_half}] [expr {$y + $pad_half}]]
+            if {![pad_inside $box]} {
+                continue
+            }
+            odb::dbSBox_create $pads $m9 {*}$box STRIPE
+            set pin [odb::dbBPin_create $term]
+            odb::dbBox_create $pin $m9 {*}$box
+            $pin setPlacementStatus FIRM
+            lappend bumps [list $net [um $x] [um $y]]
+        }
+    }
+}
+set bump_file [open $build_dir/2_floorplan_bumps.txt w]
+puts $bump_file "net layer x_um y_um"
+foreach bump $bumps {
+    lassign $bump net x y
+    puts $bump_file [format "%s M9 %.3f %.3f" $net $x $y]
+}
+close $bump_file
+puts "bumps: [llength $bumps] pads of 16 um on M9"
