@@ -1,0 +1,16 @@
+// Wrapper of the kit's integrated clock gate. The enable is latched while clk is low, and test_enable opens the gate for scan shift.
+module mlsd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
