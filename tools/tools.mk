@@ -15,6 +15,9 @@ PNR_RUN := laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 # pictures of a layout, from its DEF
 PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# GDS merge of a DEF with the cells' layouts: the script, then its -rd settings
+GDS_RUN := klayout -zz -r
+
 # simulator: the file list, then --top
 SIM_RUN := poppy sim
 
