@@ -29,7 +29,30 @@ proc read_kit {corner} {
     }
 }
 
+# Several corners in one session, each under its own name (ss, tt, ff)
+proc read_kit_corners {corners} {
+    global kit_tech_lef kit_cell_lef
+    if {[llength $corners] == 1} {
+        read_kit $corners
+        return
+    }
+    define_corners {*}$corners
+    read_lef $kit_tech_lef
+    read_lef $kit_cell_lef
+    foreach corner $corners {
+        foreach file [kit_liberty $corner] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
 proc set_kit_rc {} {
     global kit_dir
     source $kit_dir/setRC.tcl
 }
+
+# layout views: extraction rules, filler cells, the cells' GDS and KLayout's technology with its layer map
+set kit_rcx_rules $kit_dir/rcx_patterns.rules
+set kit_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set kit_cell_gds $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds
+set kit_lyt $kit_dir/KLayout/asap7.lyt
