@@ -12,7 +12,7 @@ Ports
 -----
 
 All inputs are sampled on the rising edge of their clock. Widths are given for
-the built warm-up depth D = 4. The scan ports carry one bit for each chain.
+every warm-up depth. The scan ports carry one bit for each chain.
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +264,14 @@ samples a block at the pins (edge 1).
    * - D + 9
      - low-margin counters
 
-The latency from sample pins to decision pins is therefore D + 8 core cycles,
-12 at D = 4. A block presented with smp_valid high at edge n appears on
-dec_data with dec_valid high after edge n + D + 8, every cycle, so the
-throughput is 48 decisions a cycle. dec_valid follows smp_valid delayed by the
-latency.
+The block passes D + 8 registers, so the latency from sample pins to decision
+pins is D + 8 core cycles, 13 at the built depth D = 5. A block sampled at edge
+n appears on dec_data with dec_valid high after edge n + D + 7, D + 8 cycles
+after the edge that launched it. This holds every cycle, so the throughput is
+48 decisions a cycle. dec_valid follows smp_valid delayed by the latency.
+
+The slicer decision of a block, registered at its edge 3, uses the slicer
+threshold held in the core-side register between edges 2 and 3.
 
 Level changes in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,8 +316,8 @@ with "edge b" the core edge at which the synchronized value first differs:
        tiles decided from a fresh window
 
 There is no gap in dec_valid at either switch, and each output block comes
-wholly from one source. Setting BYPASS again while the tiles refill stops them
-and keeps the slicer. A block is counted for low margin only when the output
+wholly from one source. Setting BYPASS again while the tiles refill would stop
+them and keep the slicer, although APB writes are too far apart to do so. A block is counted for low margin only when the output
 register took its MLSD decisions, so frozen flags in bypass and the refill
 blocks are never counted. Levels written in bypass reach the tile level
 registers on the first tile edge after the clocks restart, so the first MLSD
@@ -344,7 +347,7 @@ paddr bits 11 to 2 are decoded.
    * - 0x004
      - CONFIG
      - RO
-     - 0x00300C04
+     - 0x00300C05
      - [3:0] warm-up depth D, [15:8] tiles (12), [23:16] lanes (48)
    * - 0x008
      - CTRL
@@ -392,8 +395,9 @@ paddr bits 11 to 2 are decoded.
      - 0
      - [15:0] low-margin blocks of tile j in the last snapshot
 
-Fields not listed read 0 and ignore writes. A read of an unmapped offset, or
-a write to a read-only one, completes with PSLVERR high and changes nothing.
+Fields not listed read 0 and ignore writes. A read or write of an unmapped
+offset, or a write to a read-only one, completes with PSLVERR high and changes
+nothing.
 LEVEL and SLICER show what ALPHA and SCALE program, which the detector uses
 once LEVEL_BUSY has fallen.
 
@@ -445,9 +449,11 @@ by the synchronized reset.
    * - core_rst_n
      - 4 core_clk cycles, with core_clk running
      - dec_valid falls at the first core edge. The valid pipeline, the
-       bypass control (to MLSD), the counters, the level acknowledge and the
-       core-side levels (to the levels of the register reset values) are
-       cleared. Samples are not accepted until CORE_READY.
+       bypass control, the counters, the level acknowledge, CORE_READY and
+       the core-side levels (to the levels of the register reset values) are
+       cleared. The bypass control then follows the synchronized BYPASS at
+       once, with no refill pending. Samples are not accepted until
+       CORE_READY.
    * - presetn
      - 4 pclk cycles, with pclk running
      - Every APB register returns to its reset value, COUNT is cleared, and
@@ -456,14 +462,19 @@ by the synchronized reset.
      - both of the above
      - As each alone. The detector starts on the reset levels.
 
-After core_rst_n rises, the core leaves reset at its second core edge. It then
-sets its reload flag, which it has held since the reset, and the APB side sees
-it and raises a level transfer of the programmed values, even if none was
-written. Until that transfer has loaded the core, smp_valid is ignored and
+After core_rst_n rises, the core leaves reset at its second core edge. Its
+ready flag (CORE_READY) is cleared by the reset and set when it next loads.
+While the flag is low, the APB side raises a transfer of the programmed values
+whenever it is idle, even if none was written, so the transfer may start while
+the core is still in reset. Until that transfer has loaded the core, smp_valid is ignored and
 blocks are discarded (dec_valid stays low for them), so every decision after a
 core reset uses the programmed levels. The first block accepted is the one
 presented at the first core edge after the core has loaded. A core reset
 during a level transfer makes the core load again when it leaves reset.
+
+A level request raised before presetn took effect is never loaded, because
+the request is gated by the APB side's synchronized reset, which asserts without
+a clock.
 
 A core reset does not disturb a snapshot transfer, which completes with the
 counts taken at the request. A snapshot requested during a core reset returns
@@ -498,8 +509,9 @@ Collisions
    * - BYPASS changed during a level transfer or a snapshot
      - Independent, the order is free
    * - BYPASS changed again before the core has acted on it
-     - The core follows the synchronized level, so a pulse shorter than two
-       core cycles may be missed
+     - Cannot happen through APB. Two writes are at least three pclk cycles
+       (30 ns) apart, while the core acts within three core cycles and
+       refills within D + 5
    * - An access during either reset
      - As in Resets above
    * - A read of COUNT while a snapshot completes

@@ -3,7 +3,7 @@
 // Step k takes its sample through k - 1 delay registers and registers its branch metrics one cycle ahead of its ACS.
 // The merge joins the two arrays between the second and third owned symbols. DEPTH may be 2 to 6.
 module mlsd_tile #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = mlsd_config_pkg::DEPTH
 ) (
   input  logic                       clk,
   input  logic [7*(4+2*DEPTH)-1:0]   win_data,

@@ -2,7 +2,7 @@
 // Both resets are released through a two-flop synchronizer in their own domain. In test mode (scan_mode high) the pin resets
 // drive the registers directly, so that a tester controls them; scan_mode is held low in functional use.
 module mlsd_top #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = mlsd_config_pkg::DEPTH
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -123,9 +123,8 @@ module mlsd_top #(
     .gated_clk   (tile_clk[0])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_0 (
+  // The tiles are hardened blocks, so they take DEPTH from mlsd_config_pkg and never by override.
+  mlsd_tile u_tile_0 (
     .clk           (tile_clk[0]),
     .win_data      (win_data[0*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -144,9 +143,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[1])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_1 (
+  mlsd_tile u_tile_1 (
     .clk           (tile_clk[1]),
     .win_data      (win_data[1*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -165,9 +162,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[2])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_2 (
+  mlsd_tile u_tile_2 (
     .clk           (tile_clk[2]),
     .win_data      (win_data[2*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -186,9 +181,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[3])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_3 (
+  mlsd_tile u_tile_3 (
     .clk           (tile_clk[3]),
     .win_data      (win_data[3*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -207,9 +200,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[4])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_4 (
+  mlsd_tile u_tile_4 (
     .clk           (tile_clk[4]),
     .win_data      (win_data[4*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -228,9 +219,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[5])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_5 (
+  mlsd_tile u_tile_5 (
     .clk           (tile_clk[5]),
     .win_data      (win_data[5*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -249,9 +238,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[6])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_6 (
+  mlsd_tile u_tile_6 (
     .clk           (tile_clk[6]),
     .win_data      (win_data[6*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -270,9 +257,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[7])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_7 (
+  mlsd_tile u_tile_7 (
     .clk           (tile_clk[7]),
     .win_data      (win_data[7*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -291,9 +276,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[8])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_8 (
+  mlsd_tile u_tile_8 (
     .clk           (tile_clk[8]),
     .win_data      (win_data[8*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -312,9 +295,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[9])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_9 (
+  mlsd_tile u_tile_9 (
     .clk           (tile_clk[9]),
     .win_data      (win_data[9*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -333,9 +314,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[10])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_10 (
+  mlsd_tile u_tile_10 (
     .clk           (tile_clk[10]),
     .win_data      (win_data[10*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
@@ -354,9 +333,7 @@ module mlsd_top #(
     .gated_clk   (tile_clk[11])
   );
 
-  mlsd_tile #(
-    .DEPTH (DEPTH)
-  ) u_tile_11 (
+  mlsd_tile u_tile_11 (
     .clk           (tile_clk[11]),
     .win_data      (win_data[11*WINDOW_BITS +: WINDOW_BITS]),
     .lvl_data      (lvl_data),
