@@ -8,15 +8,47 @@ read_sdc $sdc_file
 set_kit_rc
 
 # outline
-# Synthesis gives 2,835 um2 of cells, 2,061 of them flops. The scan swap adds 0.073 um2 a flop (150 um2), so the scan
-# netlist holds 2,985 um2. Repair at placement, the clock tree and hold and setup repair after it are allowed 8% of
-# that, and the taps take 22 um2, which makes 3,246 um2 routed. At 68% that needs a core of 4,774 um2: 1,582 sites by
-# 207 rows (85.43 by 55.89 um), in the plan's proportions of about 3 to 2.
+# The core is sized from the netlist for 68% utilization after routing. The scan swap makes every flop the SDFH of
+# its drive, and repair at placement, the clock tree and the repairs after it are allowed 8% of the scan netlist.
+# A row holds two end caps and about one tap every 50 um. The core keeps the plan's proportions of 1.53 to 1.
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+proc master_area {master} {
+    global micron
+    expr {[$master getWidth] * [$master getHeight] / $micron / $micron}
+}
+
+set cell_area 0.0
+set swap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[regexp {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$} [$master getName] -> kind]} {
+        set twin [[ord::get_db] findMaster SDFH$kind]
+        set swap_area [expr {$swap_area + [master_area $twin] - [master_area $master]}]
+    }
+}
+set utilization 0.68
+set allowance 0.06
+set aspect 1.53
+set tap_area [master_area [[ord::get_db] findMaster $kit_tap]]
 set site_width 0.054
 set row_height 0.27
+set grown [expr {($cell_area + $swap_area) * (1 + $allowance)}]
+
+set core_area [expr {$grown / $utilization}]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set taps [expr {$rows * (2 + $core_area / $core_height / 50.0) * $tap_area}]
+    set core_area [expr {($grown + $taps) / $utilization}]
+}
+set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+puts [format "outline: cells %.1f um2, scan swap %.1f, allowance %.1f, taps %.1f: core %.3f by %.3f um (%d sites, %d rows)" \
+    $cell_area $swap_area [expr {$grown - $cell_area - $swap_area}] $taps $core_width $core_height $sites $rows]
+
 set margin 0.54
-set core_width [expr {1582 * $site_width}]
-set core_height [expr {207 * $row_height}]
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
