@@ -36,7 +36,11 @@ if {$mode eq "shift"} {
 
 # drivers and loads
 # Every input comes from a repeater or the clock gate in the top's channels, and every output drives a repeater there.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The tile's timing views are written without the driving cell (timing_view), which a model would count into every
+# arc of the port, so that the top's own driver is not counted twice.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port budgets
