@@ -28,14 +28,16 @@ endef
 
 FORCE:
 
-.PHONY: FORCE help tile-synth tile-floorplan tile-place tile-picture tile clean-tile
+.PHONY: FORCE help tile-synth tile-floorplan tile-place tile-picture tile-cts tile-route tile-eco tile-final tile-gds tile-views tile clean-tile
 
 help:
-	@echo "targets: tile-synth tile-floorplan tile-place tile-picture (tile: all of these), clean-tile"
+	@echo "targets: tile-synth tile-floorplan tile-place tile-picture tile-cts tile-route tile-eco tile-final tile-gds"
+	@echo "         tile-views (tile: all of these), clean-tile"
 
 # mlsd_tile
 TILE := $(BUILD)/mlsd_tile
-TILE_RTL := rtl/mlsd_bmu.sv rtl/mlsd_acs.sv rtl/mlsd_merge.sv rtl/mlsd_tile.sv
+# The configuration package, once there is one, sets the warm-up depth and comes first.
+TILE_RTL := $(wildcard rtl/mlsd_config_pkg.sv) rtl/mlsd_bmu.sv rtl/mlsd_acs.sv rtl/mlsd_merge.sv rtl/mlsd_tile.sv
 TILE_SDC := constraints/mlsd_tile/mlsd_tile.sdc
 TILE_SETUP := flow/mlsd_tile/setup.tcl flow/mlsd_tile/m6_feed.tcl flow/lib/asap7.tcl flow/lib/scan.tcl
 TILE_ENV := BUILD_DIR=$(TILE)
@@ -68,11 +70,75 @@ $(TILE)/3_place_picture.md5: $(TILE)/3_place.def flow/lib/picture.tcl flow/lib/a
 $(TILE)/3_place.png $(TILE)/3_place_registers.png &: $(TILE)/3_place_picture.md5
 	$(call run_stage,$(TILE)/3_place_picture.log,PICTURE_DEF=$(TILE)/3_place.def PICTURE_PNG=$(TILE)/3_place.png $(PICTURE_RUN) flow/lib/picture.tcl)
 
+# 4 clock tree: tree, budgets after the tree, repair at SS and FF, legal placement
+$(TILE)/4_cts.md5: $(TILE)/3_place.odb $(TILE_SETUP) $(TILE_SDC) flow/mlsd_tile/clock.tcl FORCE
+	$(call content_stamp,$(PNR_RUN))
+
+$(TILE)/4_cts.odb $(TILE)/4_cts.def &: $(TILE)/4_cts.md5
+	$(call run_stage,$(TILE)/4_cts.log,$(TILE_ENV) $(PNR_RUN) flow/mlsd_tile/clock.tcl)
+
+# 5 routing: global route, repair on its wires, detailed route
+$(TILE)/5_route.md5: $(TILE)/4_cts.odb $(TILE_SETUP) $(TILE_SDC) flow/mlsd_tile/route.tcl FORCE
+	$(call content_stamp,$(PNR_RUN))
+
+$(TILE)/5_route.odb: $(TILE)/5_route.md5
+	$(call run_stage,$(TILE)/5_route.log,$(TILE_ENV) $(PNR_RUN) flow/mlsd_tile/route.tcl)
+
+# ECO on the routed database: mends the last misses on extracted wires, and passes a clean route through
+$(TILE)/5_eco.md5: $(TILE)/5_route.odb $(TILE_SETUP) $(TILE_SDC) flow/mlsd_tile/eco.tcl FORCE
+	$(call content_stamp,$(PNR_RUN))
+
+$(TILE)/5_eco.odb: $(TILE)/5_eco.md5
+	$(call run_stage,$(TILE)/5_eco.log,$(TILE_ENV) $(PNR_RUN) flow/mlsd_tile/eco.tcl)
+
+# 6 final database: fill, supplies, timing on extracted wires
+$(TILE)/6_final.md5: $(TILE)/5_eco.odb $(TILE_SETUP) $(TILE_SDC) flow/mlsd_tile/final.tcl FORCE
+	$(call content_stamp,$(PNR_RUN))
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v &: $(TILE)/6_final.md5
+	$(call run_stage,$(TILE)/6_final.log,$(TILE_ENV) $(PNR_RUN) flow/mlsd_tile/final.tcl)
+
+# GDS: the final DEF merged with the kit's cells
+$(TILE)/6_final_gds.md5: $(TILE)/6_final.def flow/lib/gds.py flow/lib/asap7.tcl FORCE
+	$(call content_stamp,$(GDS_RUN))
+
+$(TILE)/6_final.gds: $(TILE)/6_final_gds.md5
+	$(call run_stage,$(TILE)/6_final_gds.log,$(GDS_RUN) flow/lib/gds.py -rd def_file=$(TILE)/6_final.def -rd gds_file=$@)
+
+# picture of the routed tile
+$(TILE)/6_final_picture.md5: $(TILE)/6_final.def flow/lib/picture.tcl flow/lib/asap7.tcl FORCE
+	$(call content_stamp,$(PICTURE_RUN))
+
+$(TILE)/6_final.png: $(TILE)/6_final_picture.md5
+	$(call run_stage,$(TILE)/6_final_picture.log,PICTURE_DEF=$(TILE)/6_final.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/lib/picture.tcl)
+
+# views for the top: the abstract and the SS timing view in one session, the FF timing view in another
+TILE_LEF := $(TILE)/mlsd_tile.lef
+TILE_LIB_SS := $(TILE)/mlsd_tile_ss.lib
+TILE_LIB_FF := $(TILE)/mlsd_tile_ff.lib
+TILE_GDS := $(TILE)/6_final.gds
+export TILE_LEF TILE_LIB_SS TILE_LIB_FF
+
+$(TILE)/views_%.md5: $(TILE)/6_final.odb $(TILE_SETUP) $(TILE_SDC) flow/mlsd_tile/views.tcl FORCE
+	$(call content_stamp,$(PNR_RUN))
+
+$(TILE_LEF) $(TILE_LIB_SS) &: $(TILE)/views_ss.md5
+	$(call run_stage,$(TILE)/views_ss.log,$(TILE_ENV) VIEW_CORNER=ss $(PNR_RUN) flow/mlsd_tile/views.tcl)
+
+$(TILE_LIB_FF): $(TILE)/views_ff.md5
+	$(call run_stage,$(TILE)/views_ff.log,$(TILE_ENV) VIEW_CORNER=ff $(PNR_RUN) flow/mlsd_tile/views.tcl)
+
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
-tile-picture: $(TILE)/3_place.png
-tile: tile-place tile-picture
+tile-picture: $(TILE)/3_place.png $(TILE)/6_final.png
+tile-cts: $(TILE)/4_cts.odb
+tile-route: $(TILE)/5_route.odb
+tile-eco: $(TILE)/5_eco.odb
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE_GDS)
+tile-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
+tile: tile-gds tile-views tile-picture
 
 clean-tile:
 	rm -rf $(TILE)

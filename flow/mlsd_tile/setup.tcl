@@ -10,7 +10,11 @@ if {[info exists ::env(BUILD_DIR)]} {
 }
 set sdc_file constraints/mlsd_tile/mlsd_tile.sdc
 
-read_kit ss
+# Liberty: the slow corner up to placement, the slow and the fast one from the clock tree on
+if {![info exists tile_corners]} {
+    set tile_corners ss
+}
+read_kit_corners $tile_corners
 set_dont_use $kit_dont_use
 
 # Slice columns, left to right: forward steps 1 to STEPS, the merge, backward steps STEPS to 1. The window's
@@ -45,4 +49,28 @@ proc step_column {array step} {
 proc window_column {position} {
     set steps [slice_steps]
     expr {$position < $steps ? $position : $position + 1}
+}
+
+# Stops the stage if the router's report lists any violation.
+proc check_route_violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    if {$count} {
+        error "the detailed route leaves $count violations, listed in $report"
+    }
+}
+
+# Extracts the routed wires and has every corner's timing read them, each corner its own copy.
+proc extract_wires {spef} {
+    global kit_rcx_rules tile_corners
+    extract_parasitics -ext_model_file $kit_rcx_rules
+    write_spef $spef
+    if {[llength $tile_corners] == 1} {
+        read_spef $spef
+        return
+    }
+    foreach corner $tile_corners {
+        read_spef -corner $corner $spef
+    }
 }
