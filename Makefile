@@ -28,16 +28,15 @@ endef
 
 FORCE:
 
-.PHONY: FORCE help tile-synth tile-floorplan tile-place tile-picture tile-cts tile-route tile-eco tile-final tile-gds tile-views tile clean-tile
+.PHONY: FORCE help tile-synth tile-floorplan tile-place tile-picture tile-cts tile-route tile-eco tile-final tile-gds tile-views tile-sources tile-sources-check tile clean-tile
 
 help:
 	@echo "targets: tile-synth tile-floorplan tile-place tile-picture tile-cts tile-route tile-eco tile-final tile-gds"
-	@echo "         tile-views (tile: all of these), clean-tile"
+	@echo "         tile-views tile-sources-check (tile: all of these), tile-sources, clean-tile"
 
 # mlsd_tile
 TILE := $(BUILD)/mlsd_tile
-# The configuration package, once there is one, sets the warm-up depth and comes first.
-TILE_RTL := $(wildcard rtl/mlsd_config_pkg.sv) rtl/mlsd_bmu.sv rtl/mlsd_acs.sv rtl/mlsd_merge.sv rtl/mlsd_tile.sv
+TILE_RTL := rtl/mlsd_config_pkg.sv rtl/mlsd_bmu.sv rtl/mlsd_acs.sv rtl/mlsd_merge.sv rtl/mlsd_tile.sv
 TILE_SDC := constraints/mlsd_tile/mlsd_tile.sdc
 TILE_SETUP := flow/mlsd_tile/setup.tcl flow/mlsd_tile/m6_feed.tcl flow/lib/asap7.tcl flow/lib/scan.tcl
 TILE_ENV := BUILD_DIR=$(TILE)
@@ -128,6 +127,14 @@ $(TILE_LEF) $(TILE_LIB_SS) &: $(TILE)/views_ss.md5
 $(TILE_LIB_FF): $(TILE)/views_ff.md5
 	$(call run_stage,$(TILE)/views_ff.log,$(TILE_ENV) VIEW_CORNER=ff $(PNR_RUN) flow/mlsd_tile/views.tcl)
 
+# The drop sources in the sign-off configuration are the floorplan's feed points: tile-sources writes them there, and
+# tile-sources-check fails while they differ.
+tile-sources: $(TILE)/2_floorplan.odb
+	python3 flow/mlsd_tile/feed_sources.py $(TILE)/2_floorplan_feed.txt signoff/mlsd_tile.toml --update
+
+tile-sources-check: $(TILE)/2_floorplan.odb
+	python3 flow/mlsd_tile/feed_sources.py $(TILE)/2_floorplan_feed.txt signoff/mlsd_tile.toml --check
+
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
@@ -138,7 +145,7 @@ tile-eco: $(TILE)/5_eco.odb
 tile-final: $(TILE)/6_final.odb
 tile-gds: $(TILE_GDS)
 tile-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
-tile: tile-gds tile-views tile-picture
+tile: tile-gds tile-views tile-picture tile-sources-check
 
 clean-tile:
 	rm -rf $(TILE)

@@ -1,0 +1,38 @@
+{
+  "top": "mlsd_tile",
+  "files": [
+    "rtl/mlsd_config_pkg.sv",
+    "rtl/mlsd_bmu.sv",
+    "rtl/mlsd_acs.sv",
+    "rtl/mlsd_merge.sv",
+    "rtl/mlsd_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9035, "target_ns": 0.9035}
+  ],
+  "reset": null,
+  "bench": {
+    "top": "mlsd_tb",
+    "files": [
+      "rtl/mlsd_sync.sv",
+      "rtl/mlsd_clock_gate.sv",
+      "rtl/mlsd_distributor.sv",
+      "rtl/mlsd_assembler.sv",
+      "rtl/mlsd_regbank.sv",
+      "rtl/mlsd_top.sv",
+      "tb/mlsd_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile_0",
+    "seconds": 40,
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mlsd_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/mlsd_tile/mlsd_tile.sdc"]},
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
