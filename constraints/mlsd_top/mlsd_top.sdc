@@ -121,6 +121,13 @@ set_max_delay -ignore_clock_latency $core_period -from $level_request -to $level
 # level request, no hold relation
 set_false_path -hold -from $level_request -to $level_request_sync
 
+set apb_reset_sync [get_cells u_apb_reset_sync.second_stage*]
+# The APB reset clears the level request asynchronously, and the clear reaches the core through the request's
+# synchronizer, as the request does.
+set_max_delay -ignore_clock_latency $core_period -from $apb_reset_sync -to $level_request_sync
+# request clear, no hold relation
+set_false_path -hold -from $apb_reset_sync -to $level_request_sync
+
 set transfer [get_cells {u_regbank.transfer_levels* u_regbank.transfer_slicer* u_regbank.transfer_margin*}]
 set core_levels [get_cells {u_regbank.lvl_data* u_regbank.slicer_threshold* u_regbank.margin_thresh*}]
 # Levels and thresholds into the core. The transfer registers stand still from before the request rises until the
