@@ -1,13 +1,11 @@
 # mlsd_top: synthesis against the tile's timing view, floorplan, placement and its pictures, into build/mlsd_top/
 
 TOP := $(BUILD)/mlsd_top
-TOP_RTL := rtl/mlsd_sync.sv rtl/mlsd_clock_gate.sv rtl/mlsd_distributor.sv rtl/mlsd_assembler.sv rtl/mlsd_regbank.sv rtl/mlsd_top.sv
+TOP_RTL := rtl/mlsd_config_pkg.sv rtl/mlsd_sync.sv rtl/mlsd_clock_gate.sv rtl/mlsd_distributor.sv rtl/mlsd_assembler.sv rtl/mlsd_regbank.sv rtl/mlsd_top.sv
 TOP_SDC := constraints/mlsd_top/func.sdc constraints/mlsd_top/mlsd_top.sdc
 TOP_SETUP := flow/mlsd_top/setup.tcl flow/mlsd_tile/m6_feed.tcl flow/lib/asap7.tcl flow/lib/scan.tcl
 
-# The tile is a hardened block at the top: its abstract and its slow-corner timing view come from the tile's flow.
-TILE_LEF := $(TILE)/mlsd_tile.lef
-TILE_LIB_SS := $(TILE)/mlsd_tile_ss.lib
+# The tile is a hardened block at the top, read by the abstract and slow-corner timing view of the tile's flow.
 TOP_ENV := BUILD_DIR=$(TOP) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB_SS)
 
 .PHONY: top-synth top-floorplan top-place top-picture top clean-top

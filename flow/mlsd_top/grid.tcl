@@ -10,7 +10,7 @@ define_pdn_grid -name top -voltage_domains CORE
 # rails and M5 straps of the top's own rows, in the hub, the channels and the margins
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 
 # M6 feed lines
 # Over each tile the straps lie on the tile's own feed lines, mirrored with the tile, so every slot matches the
@@ -105,14 +105,16 @@ dict for {net lines} $m6_lines {
 }
 puts "M6 straps: $m6_count"
 
-# M7 over everything, each rail every 24 um
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 11.456 -pitch 24.0 -offset 6.0
+# M7 over everything, each rail every 12 um, which keeps the M6 runs between M7 feeds short under the hub's dense
+# logic as well as over the tiles
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 5.456 -pitch 12.0 -offset 6.0
 
-# M8 and M9 every 25 um, alternating, so each rail has a strap every 50 um both ways and a bump where its M8 and
-# M9 straps cross
+# M8 and M9 carry power alone, so they are wide. M8 gives each rail a strap every 10 um, which feeds M7 every 10 um
+# along its length. M9 gives each rail a strap every 50 um, and the bumps stand on those.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0 -extend_to_boundary
 set bump_pitch 50.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 21.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 23.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 8.0 -spacing [expr {$bump_pitch / 2 - 8.0}] -pitch $bump_pitch -offset 20.0 \
+    -extend_to_boundary
 
 # The default via arrays break the kit's cut spacing from V6 up, so the cuts keep these pitches.
 add_pdn_connect -grid top -layers {M1 M2}
@@ -129,8 +131,9 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 pdngen
 
 # bumps
-# A 16 um pad on M9 wherever a net's M8 and M9 straps cross, which puts each rail's bumps 50 um apart both ways,
-# the two rails offset by half that. The pads are the nets' pins, and so the power sources of the drop check.
+# A 16 um pad on each M9 strap every 50 um, centred on an M8 strap of its net. The VSS pads sit half a pitch off the
+# VDD ones both ways, so each rail's bumps lie on a 50 um lattice. The pads are the nets' pins, and so the power
+# sources of the drop check.
 set pad_half [dbu 8.0]
 proc pad_inside {box} {
     global core_box notch_x notch_y core_space
@@ -140,21 +143,28 @@ proc pad_inside {box} {
     }
     expr {$x2 <= $notch_x - $core_space || $y2 <= $notch_y - $core_space}
 }
-set bumps {}
-foreach net {VDD VSS} {
-    set verticals {}
-    set horizontals {}
-    foreach wire [[$block findNet $net] getSWires] {
+proc strap_centres {net layer} {
+    set centres {}
+    foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$wire getWires] {
-            if {[$box isVia]} {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
                 continue
             }
-            switch [[$box getTechLayer] getName] {
-                M9 { lappend verticals [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]] }
-                M8 { lappend horizontals [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]] }
+            if {$layer eq "M9"} {
+                lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+            } else {
+                lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
             }
         }
     }
+    lsort -integer -unique $centres
+}
+set lattice [dbu $bump_pitch]
+set lattice_y [lindex [lmap y [strap_centres VDD M8] {expr {$y - $pad_half >= [$core_box yMin] ? $y : [continue]}}] 0]
+set bumps {}
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach net {VDD VSS} {
+    set shift [expr {$net eq "VDD" ? 0 : $lattice / 2}]
     set term [$block findBTerm $net]
     if {$term eq "NULL"} {
         set term [odb::dbBTerm_create [$block findNet $net] $net]
@@ -165,12 +175,10 @@ foreach net {VDD VSS} {
     $term setIoType INOUT
     $term setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
     set pads [odb::dbSWire_create [$block findNet $net] ROUTED]
-    set m9 [[ord::get_db_tech] findLayer M9]
-    foreach vertical $verticals {
-        lassign $vertical x y_min y_max
-        foreach horizontal $horizontals {
-            lassign $horizontal y x_min x_max
-            if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} {
+    foreach x [strap_centres $net M9] {
+        foreach y [strap_centres $net M8] {
+            set offset [expr {($y - $lattice_y - $shift) % $lattice}]
+            if {$offset > 10 && $offset < $lattice - 10} {
                 continue
             }
             set box [list [expr {$x - $pad_half}] [expr {$y - $pad_half}] [expr {$x + $pad_half}] [expr {$y + $pad_half}]]

@@ -17,9 +17,10 @@ proc bus_bits {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]
 }
 
-# A line of pins centred on middle, in the order given, tracks apart.
+# A line of pins centred on middle, in the order given, tracks apart. Each pin reaches in from the edge.
+set inset 0.072
 proc place_line {names edge middle tracks} {
-    global m4_offset m4_pitch m5_offset m5_pitch die_width notch_y
+    global m4_offset m4_pitch m5_offset m5_pitch die_width notch_y inset
     set count [llength $names]
     if {$edge in {west east}} {
         set pitch [expr {$tracks * $m4_pitch}]
@@ -37,10 +38,10 @@ proc place_line {names edge middle tracks} {
     set at $start
     foreach name $names {
         switch $edge {
-            west { set location [list 0 [um $at]] }
-            east { set location [list [um $die_width] [um $at]] }
-            south { set location [list [um $at] 0] }
-            notch { set location [list [um $at] [um $notch_y]] }
+            west { set location [list $inset [um $at]] }
+            east { set location [list [expr {[um $die_width] - $inset}] [um $at]] }
+            south { set location [list [um $at] $inset] }
+            notch { set location [list [um $at] [expr {[um $notch_y] - $inset}]] }
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size
         set at [expr {$at + $step}]

@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Sign-off holds it in each mode by case analysis.
 unset_case_analysis [get_ports scan_en]
 
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.45
 
 # Chains of one clock each and at most 500 flops, stitched by location.
 puts "scan chains on core_clk: [stitch_domain_chains core_clk 72 6 500 BUFx2_ASAP7_75t_L]"
