@@ -1,0 +1,84 @@
+# The project's own layout and reset checks, and the bad inputs that must fail them
+
+include tools/checks.mk
+
+PYTHON ?= python3
+CHECK_TILE_LEF = $(if $(TILE_LEF),$(TILE_LEF),build/mlsd_tile/mlsd_tile.lef)
+
+# The top's check reads the tile's abstract and DEF, which must be those that the top was placed with. TILE_DEF is
+# empty for the latest DEF of build/mlsd_tile.
+TILE_DEF ?=
+CHECK_TILE_DEF = $(if $(TILE_DEF),--tile-def $(TILE_DEF))
+
+.PHONY: checks check-floorplan check-floorplan-tile check-floorplan-top check-slices check-vt check-vt-tile check-xprop \
+	check-cases check-floorplan-tile-cases check-floorplan-top-cases check-slices-cases check-vt-cases check-xprop-cases
+
+checks: check-floorplan check-slices check-vt check-xprop
+
+# floorplan and scan targets, a level at a time
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+check-floorplan-tile:
+	@$(PYTHON) tests/flow/check_floorplan.py mlsd_tile
+
+check-floorplan-top:
+	@$(PYTHON) tests/flow/check_floorplan.py mlsd_top --tile-lef $(CHECK_TILE_LEF) $(CHECK_TILE_DEF)
+
+# bit slices of the tile
+check-slices:
+	@$(PYTHON) tests/flow/check_slices.py
+
+# SLVT share, overall or of the tile alone
+check-vt:
+	@$(PYTHON) tests/flow/check_vt.py
+
+check-vt-tile:
+	@$(PYTHON) tests/flow/check_vt.py --tile-only
+
+# four-state reset run of the whole RTL
+XCHECK_DIR := build/checks/xcheck
+XCHECK_SOURCES = rtl/cells/ICGx1_ASAP7_75t_L.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mlsd_top.json"))["files"]))')
+XCHECK_BENCH := tests/xcheck/mlsd_xcheck_tb.sv
+
+check-xprop:
+	@mkdir -p $(XCHECK_DIR)
+	@status=0; $(call xcheck_sim,mlsd_xcheck_tb,$(XCHECK_SOURCES) $(XCHECK_BENCH)) > $(XCHECK_DIR)/run.log 2>&1 || status=$$?; \
+	grep -E '^FIGURE' $(XCHECK_DIR)/run.log | sed 's/^/  /'; \
+	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log; then \
+		grep '^XCHECK PASS' $(XCHECK_DIR)/run.log; \
+	else \
+		grep -iE 'error|unknown' $(XCHECK_DIR)/run.log | head -10 | sed 's/^/  /'; \
+		echo "XCHECK FAIL: exit $$status, log in $(XCHECK_DIR)/run.log"; exit 1; \
+	fi
+
+# bad inputs
+FLOW_CASES = tests/flow/run_case.py --tile-lef $(CHECK_TILE_LEF) $(CHECK_TILE_DEF)
+
+check-cases: check-floorplan-tile-cases check-floorplan-top-cases check-slices-cases check-vt-cases check-xprop-cases
+
+check-floorplan-tile-cases:
+	@$(PYTHON) $(FLOW_CASES) $(wildcard tests/cases/flow/tile_*.json)
+
+check-floorplan-top-cases:
+	@$(PYTHON) $(FLOW_CASES) $(wildcard tests/cases/flow/top_*.json)
+
+check-slices-cases:
+	@$(PYTHON) $(FLOW_CASES) $(wildcard tests/cases/flow/slices_*.json)
+
+check-vt-cases:
+	@$(PYTHON) $(FLOW_CASES) $(wildcard tests/cases/flow/vt_*.json)
+
+# Each patch takes a reset away in a copy of the RTL, which must then show an unknown control output.
+XPROP_CASES := $(basename $(notdir $(wildcard tests/cases/xcheck/*.patch)))
+
+check-xprop-cases:
+	@for case in $(XPROP_CASES); do \
+		copy=$(XCHECK_DIR)/$$case; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+		patch -s -d $$copy -p1 < tests/cases/xcheck/$$case.patch || { echo "CASE $$case FAIL: the patch does not apply"; exit 1; }; \
+		status=0; $(call xcheck_sim,mlsd_xcheck_tb,$(addprefix $$copy/,$(XCHECK_SOURCES)) $(XCHECK_BENCH)) > $$copy/run.log 2>&1 || status=$$?; \
+		if [ $$status -ne 0 ] && grep -q 'is unknown' $$copy/run.log && grep -q '^XCHECK FAIL' $$copy/run.log; then \
+			echo "CASE $$case PASS: the check failed as expected (exit $$status): $$(grep -m1 'is unknown' $$copy/run.log | sed 's/^.*sv:[0-9]*: //')"; \
+		else \
+			echo "CASE $$case FAIL: exit $$status, log in $$copy/run.log"; exit 1; \
+		fi; \
+	done
