@@ -7,6 +7,13 @@ set rtl [lrange $argv 4 end]
 source flow/lib/asap7.tcl
 set_thread_count $::env(FLOW_THREADS)
 read_kit ss
+
+# Hardened blocks come last, because the first Liberty file sets the time unit.
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+    foreach file $::env(SYNTH_MACRO_LIBS) {
+        read_liberty $file
+    }
+}
 set_kit_rc
 set_dont_use $kit_dont_use
 
