@@ -16,11 +16,12 @@ estimate_parasitics -global_routing
 puts "global route: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # repair on the global routes
+# Cells that the legalizer moves are routed again within the incremental session.
 repair_timing -setup -hold -hold_margin 10
-detailed_placement
-check_placement -verbose
 global_route -start_incremental
+detailed_placement
 global_route -end_incremental
+check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
