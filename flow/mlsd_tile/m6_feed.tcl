@@ -1,22 +1,33 @@
 # The top's M6 straps over a tile, which feed the tile's M5 straps where they cross them.
 # The offsets count from the tile's mid-height, so a copy mirrored about x (rows 3 and 4) sees the same straps.
-# VSS lies at mid-height and every 16 um from it, VDD halfway between, so each rail has a strap every 16 um.
+# VSS lies at mid-height and every pitch from it, VDD halfway between, so each rail has a strap every pitch.
 
-set m6_pitch 16.0
-set m6_offset {VSS 0.0 VDD 8.0}
+set m6_limit 16.0
+set m6_offset {VSS 0.0 VDD 0.5}
 set m6_width 0.288
+
+# The pitch is the largest up to 16 um that puts the outer VSS straps about 1 um inside the die's edges. With a fixed
+# 16 um, a tile 61 um high left 14 um of each VSS strap end fed from one side, and VSS dropped 2.5 times as much as
+# VDD. The pitch depends on the height alone, so the tile and the top derive the same straps.
+proc m6_pitch {height} {
+    global m6_limit
+    set reach [expr {$height / 2.0 - 1.0}]
+    set steps [expr {int(ceil($reach / $m6_limit))}]
+    expr {floor($reach / $steps / 0.008) * 0.008}
+}
 
 # centre lines of one net's straps, in um from the tile's lower edge, for a tile of this height
 # whose M5 straps run from bottom to top (the core's lower and upper edges)
 proc m6_strap_lines {net height bottom top} {
-    global m6_pitch m6_offset m6_width
+    global m6_offset m6_width
+    set pitch [m6_pitch $height]
     set middle [expr {$height / 2.0}]
-    set reach [expr {int(ceil($height / $m6_pitch)) + 1}]
+    set reach [expr {int(ceil($height / $pitch)) + 1}]
     set lines {}
     for {set step -$reach} {$step <= $reach} {incr step} {
-        set y [expr {$middle + [dict get $m6_offset $net] + $step * $m6_pitch}]
+        set y [expr {$middle + ([dict get $m6_offset $net] + $step) * $pitch}]
         if {$y - $m6_width / 2 >= $bottom && $y + $m6_width / 2 <= $top} {
-            lappend lines $y
+            lappend lines [format %.3f $y]
         }
     }
     return $lines
