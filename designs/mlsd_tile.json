@@ -9,7 +9,11 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9035, "target_ns": 0.9035}
+    {
+      "port": "clk",
+      "period_ns": 0.9035,
+      "target_ns": 0.9035
+    }
   ],
   "reset": null,
   "bench": {
@@ -21,18 +25,34 @@
       "rtl/mlsd_assembler.sv",
       "rtl/mlsd_regbank.sv",
       "rtl/mlsd_top.sv",
+      "tb/mlsd_ref_pkg.sv",
+      "tb/mlsd_bench_pkg.sv",
+      "tb/mlsd_pins.sv",
       "tb/mlsd_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_tile_0",
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mlsd_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mlsd_tile/mlsd_tile.sdc"]},
-  "goal": {"figure": "core_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mlsd_tile/mlsd_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
