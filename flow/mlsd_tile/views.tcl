@@ -9,8 +9,8 @@ source flow/mlsd_tile/setup.tcl
 read_db $build_dir/6_final.odb
 
 # abstract
-# Everything the tile draws lies on M1 to M5, so those layers are blocked over the whole die apart from the pins,
-# and the top's buses cross on M6 and M7.
+# Everything the tile draws lies on M1 to M5, so the abstract blocks those layers over the whole die, and the top
+# reaches the pins at the north edge and crosses the tile on M6 and M7.
 if {$view_corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/mlsd_tile.lef
 }
