@@ -44,9 +44,12 @@ if {$mode eq "bypass"} {
 
 # drivers
 # The FFE abuts the west edge and drives the samples with BUFx4. Every other input, the clocks among them, comes
-# from a BUFx2.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {smp_data[*] smp_valid}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_clk core_rst_n pclk presetn psel penable pwrite paddr[*] pwdata[*] scan_en scan_mode scan_in[*]}]
+# from a BUFx2. The top's timing views are written without them (timing_view), since a model would count the
+# driving cell into every arc of its port, the clock's too, and the chip's own drivers would be counted twice.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {smp_data[*] smp_valid}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_clk core_rst_n pclk presetn psel penable pwrite paddr[*] pwdata[*] scan_en scan_mode scan_in[*]}]
+}
 
 # loads
 # The decisions drive 4 fF, and the wire across the lane to the FEC is inside their budget. Every other output

@@ -17,7 +17,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset
 # tile's drop check. The channels and margins get lines of their own wherever one net's lines would stand more
 # than 16 um apart, kept clear of the tiles' M5 so that no tile gets a feed that its own check lacks. The strip
 # under the notch in column 2 gets a line of each net.
-set m6_limit [dbu 16.0]
+set m6_gap_limit [dbu 16.0]
 set m6_clear [dbu 0.6]
 set m6_half [expr {[dbu $m6_width] / 2}]
 set tile_m5 {}
@@ -62,7 +62,7 @@ foreach net {VDD VSS} {
     set previous [$core_box yMin]
     foreach line [concat $lines [$core_box yMax]] {
         set gap [expr {$line - $previous}]
-        set parts [expr {($gap + $m6_limit - 1) / $m6_limit}]
+        set parts [expr {($gap + $m6_gap_limit - 1) / $m6_gap_limit}]
         for {set part 1} {$part < $parts} {incr part} {
             set want [expr {$previous + $part * $gap / $parts}]
             foreach band $bands {
@@ -89,7 +89,7 @@ foreach vdd [dict get $m6_lines VDD] {
 }
 dict for {net lines} $m6_lines {
     foreach below [lrange $lines 0 end-1] above [lrange $lines 1 end] {
-        if {$above - $below > $m6_limit} {
+        if {$above - $below > $m6_gap_limit} {
             puts "M6 $net lines at [um $below] and [um $above] stand more than 16 um apart"
         }
     }

@@ -18,9 +18,12 @@ proc bus_bits {pattern} {
 }
 
 # A line of pins centred on middle, in the order given, tracks apart. Each pin reaches in from the edge.
+# The router takes the notch for a wide obstruction, so the pins there stand the M5 space to wide metal (0.072 um)
+# back from its edge, where a pin that touched it would be a short.
 set inset 0.072
+set notch_clearance 0.080
 proc place_line {names edge middle tracks} {
-    global m4_offset m4_pitch m5_offset m5_pitch die_width notch_y inset
+    global m4_offset m4_pitch m5_offset m5_pitch die_width notch_y inset notch_clearance
     set count [llength $names]
     if {$edge in {west east}} {
         set pitch [expr {$tracks * $m4_pitch}]
@@ -41,7 +44,7 @@ proc place_line {names edge middle tracks} {
             west { set location [list $inset [um $at]] }
             east { set location [list [expr {[um $die_width] - $inset}] [um $at]] }
             south { set location [list [um $at] $inset] }
-            notch { set location [list [um $at] [expr {[um $notch_y] - $inset}]] }
+            notch { set location [list [um $at] [expr {[um $notch_y] - $inset - $notch_clearance}]] }
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size
         set at [expr {$at + $step}]

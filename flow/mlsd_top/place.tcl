@@ -1,4 +1,4 @@
-# mlsd_top placement: global placement, the top's scan chains, repair and legal placement, then timing at SS
+# mlsd_top placement: global placement, the top's scan chains, repair of limits and setup, legal placement, then timing at SS
 
 source flow/mlsd_top/setup.tcl
 source flow/mlsd_top/chains.tcl
@@ -20,8 +20,18 @@ puts "scan chain on pclk: [stitch_domain_chains pclk 78 1 500 BUFx2_ASAP7_75t_L]
 global_connect
 
 # repair and legal placement
+# Setup is repaired here with ideal clocks, because the longest wires of the top (chain ends at the south edge, the
+# level bus to the far tiles) are known once the cells are placed and need repeaters that the tree then works around.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
+detailed_placement
+
+# The repairs lay buffers along each wire as if the tiles had rows, and legal placement moves those that land on a
+# tile into the channels. A second round mends what the moves cost.
+estimate_parasitics -placement
+puts [format "after legal placement: setup %.1f ps" [sta::worst_slack -max]]
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 source flow/lib/asap7.tcl
 source flow/lib/scan.tcl
 source flow/mlsd_tile/m6_feed.tcl
+source flow/mlsd_top/reports.tcl
 
 set build_dir build/mlsd_top
 if {[info exists ::env(BUILD_DIR)]} {
@@ -10,22 +11,36 @@ if {[info exists ::env(BUILD_DIR)]} {
 }
 set sdc_file constraints/mlsd_top/func.sdc
 
-# The tile is a hardened block, read by its abstract and its slow-corner timing view.
+# The tile is a hardened block, read by its abstract and the timing view of each corner. Up to placement only the
+# slow corner is read, from the clock tree on the slow and the fast one.
+if {![info exists top_corners]} {
+    set top_corners ss
+}
 set tile_lef build/mlsd_tile/mlsd_tile.lef
-set tile_lib build/mlsd_tile/mlsd_tile_ss.lib
+set tile_libs {}
+foreach corner {ss tt ff} {
+    dict set tile_libs $corner build/mlsd_tile/mlsd_tile_$corner.lib
+    set variable TILE_LIB_[string toupper $corner]
+    if {[info exists ::env($variable)]} {
+        dict set tile_libs $corner $::env($variable)
+    }
+}
 if {[info exists ::env(TILE_LEF)]} {
     set tile_lef $::env(TILE_LEF)
-}
-if {[info exists ::env(TILE_LIB)]} {
-    set tile_lib $::env(TILE_LIB)
 }
 
 if {[info exists ::env(FLOW_THREADS)]} {
     set_thread_count $::env(FLOW_THREADS)
 }
-read_kit ss
+read_kit_corners $top_corners
 read_lef $tile_lef
-read_liberty $tile_lib
+if {[llength $top_corners] == 1} {
+    read_liberty [dict get $tile_libs $top_corners]
+} else {
+    foreach corner $top_corners {
+        read_liberty -corner $corner [dict get $tile_libs $corner]
+    }
+}
 set_dont_use $kit_dont_use
 
 # The platform gives M8 and M9 no resistance, which stops any drop analysis of a grid that reaches them. These are
@@ -61,4 +76,28 @@ proc tile_instances {} {
         error "expected tiles 0 to 11, found [lsort -integer [dict keys $tiles]]"
     }
     return $tiles
+}
+
+# Stops the stage if the router's report lists any violation.
+proc check_route_violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    if {$count} {
+        error "the detailed route leaves $count violations, listed in $report"
+    }
+}
+
+# Extracts the routed wires and has every corner's timing read them.
+proc extract_wires {spef} {
+    global kit_rcx_rules top_corners
+    extract_parasitics -ext_model_file $kit_rcx_rules
+    write_spef $spef
+    if {[llength $top_corners] == 1} {
+        read_spef $spef
+        return
+    }
+    foreach corner $top_corners {
+        read_spef -corner $corner $spef
+    }
 }

@@ -1,0 +1,103 @@
+# mlsd_top ECO on the routed database: the tile clock trim and the last setup and hold misses at SS and FF, on
+# extracted wires. A clean route whose timing holds passes through unchanged.
+
+set top_corners {ss ff}
+source flow/mlsd_top/setup.tcl
+source flow/mlsd_top/tile_clocks.tcl
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_top_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+unset_case_analysis [get_ports scan_en]
+
+# timing on extracted wires
+# The database is written first, because the extraction drops the router's patches from it.
+write_db $build_dir/5_eco.odb
+extract_wires $build_dir/5_route.spef
+set insertion [tile_insertion $::env(TILE_INSERTION)]
+puts "tile clocks on extracted wires:"
+report_tile_clocks [tile_clock_offsets $insertion $top_corners]
+foreach corner $top_corners {
+    puts [format "%s routed: setup %.1f ps, hold %.1f ps" $corner \
+        [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+
+# pins of every signal net, to find the nets that the edits touch
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+set before [net_pins]
+
+# tile clock trim
+# The trim buffers are sized again on the extracted wires, which keep their values while a size is tried.
+set trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set trim_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match tile_clock_trim_* [$inst getName]]} {
+        lappend trim_before [$inst getName] [[$inst getMaster] getName]
+    }
+}
+set trim_after {}
+foreach {index cell} [trim_tile_clocks $insertion $top_corners $trim_cells 5.0 {}] {
+    lappend trim_after tile_clock_trim_$index $cell
+}
+set trimmed [expr {[lsort -stride 2 $trim_before] ne [lsort -stride 2 $trim_after]}]
+puts "tile clock trim: $trim_after"
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {!$trimmed && $setup >= 5 && $hold >= 5} {
+    puts "eco: nothing to mend"
+    exit
+}
+
+# repair
+global_route -start_incremental
+if {$setup < 5 || $hold < 5} {
+    repair_timing -setup -hold -setup_margin 10 -hold_margin 10
+}
+detailed_placement
+check_placement -verbose
+
+# Every net whose pins changed, moved or are new loses its wires, and the incremental route lays them again.
+set block [ord::get_db_block]
+set rerouted 0
+dict for {name terms} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+        continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/5_eco_drc.rpt
+check_route_violations $build_dir/5_eco_drc.rpt
+
+write_db $build_dir/5_eco.odb
+
+extract_wires $build_dir/5_eco.spef
+foreach corner $top_corners {
+    puts [format "%s after the eco: setup %.1f ps, hold %.1f ps" $corner \
+        [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+puts "tile clocks after the eco:"
+report_tile_clocks [tile_clock_offsets $insertion $top_corners]

@@ -1,0 +1,50 @@
+# GDS of the routed top: its DEF with the kit's cells and the tile's own GDS as instances, by the platform's layer
+# map. Run by KLayout with -rd def_file=DEF -rd tile_lef=LEF -rd tile_gds=GDS -rd gds_file=GDS.
+
+import os
+
+import klayout.db as db
+
+kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+tech_lef = os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")
+cell_lef = os.path.join(kit, "lef", "asap7sc7p5t_28_L_1x_220121a.lef")
+cell_gds = os.path.join(kit, "gds", "asap7sc7p5t_28_L_220121a.gds")
+lyt = os.path.join(kit, "KLayout", "asap7.lyt")
+
+# The technology's LEF paths count from the DEF's folder, so the LEF files are named here in full.
+technology = db.Technology()
+technology.load(lyt)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [tech_lef, cell_lef, os.path.abspath(tile_lef)]
+config.read_lef_with_def = False
+
+# Every macro is taken from a GDS, none is drawn from its LEF: the kit's cells from theirs, the tile from its own.
+cells = db.Layout()
+cells.read(cell_gds)
+tile = db.Layout()
+tile.read(tile_gds)
+if "mlsd_tile" not in [cell.name for cell in tile.top_cells()]:
+    raise SystemExit(f"{tile_gds} has no top cell mlsd_tile")
+config.macro_resolution_mode = 2
+config.macro_layouts = [cells, tile]
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# DEF pins land on the pin datatype alone. Each is copied to the drawn metal of its layer, so that a wire of the top
+# that ends on the pin meets metal.
+metals = [19, 20] + [10 * n for n in range(3, 10)]
+for number in metals:
+    pin = layout.find_layer(number, 251)
+    if pin is None:
+        continue
+    top.shapes(layout.layer(number, 0)).insert(top.shapes(pin))
+
+missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
+if missing:
+    raise SystemExit(f"cells without a layout: {', '.join(sorted(missing))}")
+
+layout.write(gds_file)
+print(f"{gds_file}: {top.name}, {sum(1 for _ in top.each_inst())} instances from {def_file}")
