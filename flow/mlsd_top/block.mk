@@ -18,7 +18,7 @@ $(TILE_LIB_TT): $(TILE)/views_tt.md5
 	$(call run_stage,$(TILE)/views_tt.log,$(TILE_ENV) VIEW_CORNER=tt $(PNR_RUN) flow/mlsd_tile/views.tcl)
 endif
 
-.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-eco top-final top-gds views top-views top clean-top
+.PHONY: top-sources top-sources-check top-synth top-floorplan top-place top-picture top-cts top-route top-eco top-final top-gds views top-views top clean-top
 
 # 1 synthesis, with the tile as a macro of its timing view
 $(TOP)/1_synth.md5: $(TOP_RTL) $(TOP_SDC) $(TILE_LIB_SS) $(SYNTH_SCRIPT) flow/lib/asap7.tcl FORCE
@@ -121,6 +121,14 @@ $(TOP_VIEWS)/mlsd_top.gds: $(TOP)/6_final.gds
 	@mkdir -p $(TOP_VIEWS)
 	cp $< $@
 
+# The drop sources in the sign-off configuration are points on the bump pads of the floorplan: top-sources writes
+# them there, and top-sources-check fails while they differ.
+top-sources: $(TOP)/2_floorplan.odb
+	python3 flow/mlsd_top/bump_sources.py $(TOP)/2_floorplan_bumps.txt signoff/mlsd_top.toml --update
+
+top-sources-check: $(TOP)/2_floorplan.odb
+	python3 flow/mlsd_top/bump_sources.py $(TOP)/2_floorplan_bumps.txt signoff/mlsd_top.toml --check
+
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
@@ -132,7 +140,7 @@ top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 top-views views: $(TOP_VIEW_FILES)
 	@printf '%s\n' $(TOP_VIEW_FILES)
-top: top-gds top-views top-picture $(TILE_LIB_TT)
+top: top-gds top-views top-picture top-sources-check $(TILE_LIB_TT)
 
 clean-top:
 	rm -rf $(TOP)/[1-6]_* $(TOP)/views_* $(TOP_VIEWS)
