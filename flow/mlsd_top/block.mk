@@ -11,6 +11,9 @@ TILE_INSERTION := $(TILE)/6_final_insertion.txt
 TILE_VIEWS := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 TOP_ENV := BUILD_DIR=$(TOP) TILE_INSERTION=$(TILE_INSERTION)
 
+# inputs of every stage from the clock tree on
+TOP_CLOCKED := $(TOP_SETUP) $(TILE_VIEWS) $(TILE_INSERTION) flow/mlsd_top/tile_clocks.tcl
+
 # The tile's typical view, which only sign-off reads, comes from the tile's own views script.
 ifeq ($(TILE_LIB_TT),)
 TILE_LIB_TT := $(TILE)/mlsd_tile_tt.lib
@@ -37,7 +40,7 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/2_floorplan.md5
 	$(call run_stage,$(TOP)/2_floorplan.log,$(TOP_ENV) $(PNR_RUN) flow/mlsd_top/floorplan.tcl)
 
 # 3 placement: global placement, the top's chains, repair of limits and setup, legal placement
-$(TOP)/3_place.md5: $(TOP)/2_floorplan.odb $(TOP_SETUP) $(TOP_SDC) flow/mlsd_top/place.tcl flow/mlsd_top/chains.tcl FORCE
+$(TOP)/3_place.md5: $(TOP)/2_floorplan.odb $(TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) flow/mlsd_top/place.tcl flow/mlsd_top/chains.tcl FORCE
 	$(call content_stamp,$(PNR_RUN))
 
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.md5
@@ -51,28 +54,28 @@ $(TOP)/3_place.png $(TOP)/3_place_cells.png &: $(TOP)/3_place_picture.md5
 	$(call run_stage,$(TOP)/3_place_picture.log,PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$(TOP)/3_place.png $(PICTURE_RUN) flow/mlsd_top/picture.tcl)
 
 # 4 clock trees: core_clk and pclk, the tile clock trim, repair at SS and FF, legal placement
-$(TOP)/4_cts.md5: $(TOP)/3_place.odb $(TILE_VIEWS) $(TILE_INSERTION) $(TOP_SETUP) $(TOP_SDC) flow/mlsd_top/clock.tcl flow/mlsd_top/tile_clocks.tcl FORCE
+$(TOP)/4_cts.md5: $(TOP)/3_place.odb $(TOP_CLOCKED) $(TOP_SDC) flow/mlsd_top/clock.tcl FORCE
 	$(call content_stamp,$(PNR_RUN))
 
 $(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(TOP)/4_cts.md5
 	$(call run_stage,$(TOP)/4_cts.log,$(TOP_ENV) $(PNR_RUN) flow/mlsd_top/clock.tcl)
 
 # 5 routing: global route on M2 to M7, repair on its wires, detailed route
-$(TOP)/5_route.md5: $(TOP)/4_cts.odb $(TOP_SETUP) $(TOP_SDC) flow/mlsd_top/route.tcl flow/mlsd_top/tile_clocks.tcl FORCE
+$(TOP)/5_route.md5: $(TOP)/4_cts.odb $(TOP_CLOCKED) $(TOP_SDC) flow/mlsd_top/route.tcl FORCE
 	$(call content_stamp,$(PNR_RUN))
 
 $(TOP)/5_route.odb: $(TOP)/5_route.md5
 	$(call run_stage,$(TOP)/5_route.log,$(TOP_ENV) $(PNR_RUN) flow/mlsd_top/route.tcl)
 
 # ECO on the routed database: mends the last misses on extracted wires, and passes a clean route through
-$(TOP)/5_eco.md5: $(TOP)/5_route.odb $(TOP_SETUP) $(TOP_SDC) flow/mlsd_top/eco.tcl FORCE
+$(TOP)/5_eco.md5: $(TOP)/5_route.odb $(TOP_CLOCKED) $(TOP_SDC) flow/mlsd_top/eco.tcl FORCE
 	$(call content_stamp,$(PNR_RUN))
 
 $(TOP)/5_eco.odb: $(TOP)/5_eco.md5
 	$(call run_stage,$(TOP)/5_eco.log,$(TOP_ENV) $(PNR_RUN) flow/mlsd_top/eco.tcl)
 
 # 6 final database: fill, supplies, netlist, timing at SS and FF on extracted wires
-$(TOP)/6_final.md5: $(TOP)/5_eco.odb $(TOP_SETUP) $(TOP_SDC) flow/mlsd_top/final.tcl flow/mlsd_top/tile_clocks.tcl FORCE
+$(TOP)/6_final.md5: $(TOP)/5_eco.odb $(TOP_CLOCKED) $(TOP_SDC) flow/mlsd_top/final.tcl FORCE
 	$(call content_stamp,$(PNR_RUN))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.sdc &: $(TOP)/6_final.md5
@@ -98,7 +101,7 @@ TOP_VIEWS := $(TOP)/views
 TOP_VIEW_FILES := $(TOP_VIEWS)/mlsd_top.lef $(TOP_VIEWS)/mlsd_top_ss.lib $(TOP_VIEWS)/mlsd_top_ff.lib \
 	$(TOP_VIEWS)/mlsd_top.v $(TOP_VIEWS)/mlsd_top.spef $(TOP_VIEWS)/mlsd_top.sdc $(TOP_VIEWS)/mlsd_top.gds
 
-$(TOP)/views_%.md5: $(TOP)/6_final.odb $(TOP_SETUP) $(TOP_SDC) flow/mlsd_top/views.tcl FORCE
+$(TOP)/views_%.md5: $(TOP)/6_final.odb $(TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) flow/mlsd_top/views.tcl FORCE
 	$(call content_stamp,$(PNR_RUN))
 
 $(TOP_VIEWS)/mlsd_top.lef $(TOP_VIEWS)/mlsd_top_ss.lib $(TOP_VIEWS)/mlsd_top.spef &: $(TOP)/views_ss.md5

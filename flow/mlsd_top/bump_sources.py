@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
-"""Drop sources of the top's sign-off configuration, from the bump pads that its floorplan writes."""
+"""Drop sources of the top's sign-off configuration, from the bumps that its floorplan writes."""
 
 import argparse
 import re
 import sys
 
-# M9 is thin, so one source at a pad's centre would overstate the drop. Each pad is fed at points spread over the
-# part of its net's M9 strap (8 um wide) that the 16 um pad covers.
-STRAP_POINTS_X = (-3.0, 0.0, 3.0)
-STRAP_POINTS_Y = (-7.0, -3.5, 0.0, 3.5, 7.0)
+# M9 is thin, so one source at a bump's centre would overstate the drop. The floorplan lists the middle of each
+# strap under a bump, and each is fed at points along the 17 um that the bump covers.
+STRAP_POINTS_Y = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
 
 def bump_points(path):
@@ -22,9 +21,8 @@ def bump_points(path):
             if len(words) != 4 or words[0] not in points:
                 raise SystemExit(f"{path}:{number}: cannot read '{line.rstrip()}'")
             net, layer, x, y = words
-            for dx in STRAP_POINTS_X:
-                for dy in STRAP_POINTS_Y:
-                    points[net].append((layer, float(x) + dx, float(y) + dy))
+            for dy in STRAP_POINTS_Y:
+                points[net].append((layer, float(x), float(y) + dy))
     for net, found in points.items():
         if not found:
             raise SystemExit(f"{path}: no bump on {net}")

@@ -67,9 +67,10 @@ if {!$trimmed && $setup >= 5 && $hold >= 5} {
 }
 
 # repair
+# Hold is repaired to 15 ps, since the new wires of the repaired nets take back a few ps of it.
 global_route -start_incremental
 if {$setup < 5 || $hold < 5} {
-    repair_timing -setup -hold -setup_margin 10 -hold_margin 10
+    repair_timing -setup -hold -setup_margin 10 -hold_margin 15
 }
 detailed_placement
 check_placement -verbose

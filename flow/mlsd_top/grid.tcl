@@ -110,11 +110,16 @@ puts "M6 straps: $m6_count"
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 5.456 -pitch 12.0 -offset 6.0
 
 # M8 and M9 carry power alone, so they are wide. M8 gives each rail a strap every 10 um, which feeds M7 every 10 um
-# along its length. M9 gives each rail a strap every 50 um, and the bumps stand on those.
+# along its length. M9 gives each rail a band every 50 um, and the bumps stand on those. The kit allows no M9 wider
+# than 2 um, so a band is four 2 um straps 3 um apart, 17 um across. The grid generator drops a strap that stands
+# 2 um or less from the one before it.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0 -extend_to_boundary
 set bump_pitch 50.0
-add_pdn_stripe -grid top -layer M9 -width 8.0 -spacing [expr {$bump_pitch / 2 - 8.0}] -pitch $bump_pitch -offset 20.0 \
-    -extend_to_boundary
+set band_offsets {-7.5 -2.5 2.5 7.5}
+foreach band_offset $band_offsets {
+    add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 2 - 2.0}] -pitch $bump_pitch \
+        -offset [expr {20.0 + $band_offset}] -extend_to_boundary
+}
 
 # The default via arrays break the kit's cut spacing from V6 up, so the cuts keep these pitches.
 add_pdn_connect -grid top -layers {M1 M2}
@@ -131,10 +136,10 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 pdngen
 
 # bumps
-# A 16 um pad on each M9 strap every 50 um, centred on an M8 strap of its net. The VSS pads sit half a pitch off the
-# VDD ones both ways, so each rail's bumps lie on a 50 um lattice. The pads are the nets' pins, and so the power
-# sources of the drop check.
-set pad_half [dbu 8.0]
+# A 17 um bump on each M9 band every 50 um, centred on an M8 strap of its net. The VSS bumps sit half a pitch off
+# the VDD ones both ways, so each rail's bumps lie on a 50 um lattice. Under each bump the four straps of its band
+# are the net's pins, and so the power sources of the drop check.
+set pad_half [dbu 8.5]
 proc pad_inside {box} {
     global core_box notch_x notch_y core_space
     lassign $box x1 y1 x2 y2
@@ -159,9 +164,31 @@ proc strap_centres {net layer} {
     }
     lsort -integer -unique $centres
 }
+
+# M9 straps of a net by band: {band centre {strap centres}}
+proc m9_bands {net} {
+    set bands {}
+    set band {}
+    foreach x [strap_centres $net M9] {
+        if {[llength $band] && $x - [lindex $band end] > [dbu 5.0]} {
+            lappend bands $band
+            set band {}
+        }
+        lappend band $x
+    }
+    lappend bands $band
+    set found {}
+    foreach band $bands {
+        lappend found [expr {([lindex $band 0] + [lindex $band end]) / 2}] $band
+    }
+    return $found
+}
+
 set lattice [dbu $bump_pitch]
 set lattice_y [lindex [lmap y [strap_centres VDD M8] {expr {$y - $pad_half >= [$core_box yMin] ? $y : [continue]}}] 0]
+set strap_half [dbu 1.0]
 set bumps {}
+set bump_pins {}
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net {VDD VSS} {
     set shift [expr {$net eq "VDD" ? 0 : $lattice / 2}]
@@ -174,8 +201,7 @@ foreach net {VDD VSS} {
     }
     $term setIoType INOUT
     $term setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
-    set pads [odb::dbSWire_create [$block findNet $net] ROUTED]
-    foreach x [strap_centres $net M9] {
+    foreach {x straps} [m9_bands $net] {
         foreach y [strap_centres $net M8] {
             set offset [expr {($y - $lattice_y - $shift) % $lattice}]
             if {$offset > 10 && $offset < $lattice - 10} {
@@ -185,19 +211,24 @@ foreach net {VDD VSS} {
             if {![pad_inside $box]} {
                 continue
             }
-            odb::dbSBox_create $pads $m9 {*}$box STRIPE
             set pin [odb::dbBPin_create $term]
-            odb::dbBox_create $pin $m9 {*}$box
+            foreach strap $straps {
+                odb::dbBox_create $pin $m9 [expr {$strap - $strap_half}] [expr {$y - $pad_half}] \
+                    [expr {$strap + $strap_half}] [expr {$y + $pad_half}]
+                lappend bump_pins [list $net [um $strap] [um $y]]
+            }
             $pin setPlacementStatus FIRM
             lappend bumps [list $net [um $x] [um $y]]
         }
     }
 }
+
+# Each line is the middle of one strap under a bump, which the drop check's sources are spread along.
 set bump_file [open $build_dir/2_floorplan_bumps.txt w]
 puts $bump_file "net layer x_um y_um"
-foreach bump $bumps {
-    lassign $bump net x y
+foreach bump_pin $bump_pins {
+    lassign $bump_pin net x y
     puts $bump_file [format "%s M9 %.3f %.3f" $net $x $y]
 }
 close $bump_file
-puts "bumps: [llength $bumps] pads of 16 um on M9"
+puts "bumps: [llength $bumps] of 17 um on M9, each over the four straps of its band"

@@ -14,7 +14,7 @@ unset_case_analysis [get_ports scan_en]
 # global route
 # M8 and M9 carry the grid alone. The tiles block M1 to M5 over their whole area, so the buses cross them on M6 and
 # M7 and come down to the tile pins in the channels.
-global_route -congestion_report_file $build_dir/5_route_congestion.rpt
+global_route -verbose -congestion_report_file $build_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
