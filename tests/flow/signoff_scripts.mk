@@ -3,6 +3,7 @@
 
 include tools/equiv.mk
 include tools/timing.mk
+include tools/scan.mk
 
 PYTHON ?= python3
 VERIFY := $(BUILD)/verify
@@ -73,3 +74,49 @@ flat-timing-cases:
 	if [ $$status -ne 0 ] && grep -q '^FAIL: inside_tiles: setup slack -' $(FLAT_DIR)_case/run.log; then \
 		echo "CASE $$case PASS: the check failed as expected: $$(grep -m1 '^FAIL: inside_tiles' $(FLAT_DIR)_case/run.log)"; \
 	else echo "CASE $$case FAIL: exit $$status, log in $(FLAT_DIR)_case/run.log"; exit 1; fi
+
+# scan shift
+# Every chain of the top with the tiles in place, shifted at 5 ns with scan_en and scan_mode high. The length and
+# inversion that each chain must show come from tracing it through both final netlists (every scan flop inverts,
+# and so does any inverter on the way), and every scan flop must lie on exactly one chain.
+SCAN_DIR := $(VERIFY)/scan_shift
+SCAN_CHAINS := 79
+SCAN_LIBERTY := $(shell echo 'source flow/lib/asap7.tcl; puts [kit_liberty ss]' | FLOW_HOME=$(FLOW_HOME) tclsh)
+SCAN_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_TOOL := $(PYTHON) tests/scan/scan_shift.py
+SCAN_BENCH := tests/scan/mlsd_scan_shift_tb.sv
+
+# $(call scan_netlists,FOLDER,TOP EDIT): netlist copies without fill and taps, an edit of the top's for a bad case,
+# the cell models and the patterns
+scan_netlists = rm -rf $(1) && mkdir -p $(1) && \
+	$(PYTHON) tests/flow/netlist_edit.py $(TILE)/6_final.v $(1)/tile.v --strip && \
+	$(PYTHON) tests/flow/netlist_edit.py $(TOP)/6_final.v $(1)/top.v --strip $(2) && \
+	$(SCAN_TOOL) models --kit-models $(SCAN_KIT_MODELS) --output $(1)/cells.v && \
+	$(SCAN_TOOL) patterns --chains $(SCAN_CHAINS) --output $(1)/patterns.mem
+
+# $(call scan_trace,FOLDER)
+scan_trace = $(SCAN_TOOL) trace --top-netlist $(1)/top.v --block-netlist $(1)/tile.v --liberty $(SCAN_LIBERTY) \
+	--chains $(SCAN_CHAINS) --output $(1)/expected.json
+
+# $(call scan_run,FOLDER,EXPECTED): the shift, then what came out against what went in
+scan_run = { $(call scan_sim,mlsd_scan_shift_tb,$(1)/cells.v $(1)/tile.v $(1)/top.v $(SCAN_BENCH) \
+	+patterns=$(1)/patterns.mem +outputs=$(1)/outputs.txt) > $(1)/run.log 2>&1 && grep -q '^SHIFT DONE' $(1)/run.log \
+	|| { tail -n 10 $(1)/run.log; echo "SCAN FAIL: the simulation did not finish, log in $(1)/run.log"; false; }; } && \
+	$(SCAN_TOOL) compare --expected $(2) --patterns $(1)/patterns.mem --outputs $(1)/outputs.txt > $(1)/compare.log; \
+	status=$$?; grep -E 'FAIL|PASS' $(1)/compare.log; exit $$status
+
+.PHONY: scan-shift scan-shift-cases
+
+scan-shift:
+	@$(call scan_netlists,$(SCAN_DIR)) && $(call scan_trace,$(SCAN_DIR)) && $(call scan_run,$(SCAN_DIR),$(SCAN_DIR)/expected.json)
+
+# One scan input of the top tied to its flop's data input breaks one chain. Tracing that copy must fail, and so must
+# its shift against the chains of the good netlists.
+scan-shift-cases: scan-shift
+	@case=tests/cases/scan/top_chain_broken.args; folder=$(SCAN_DIR)_case; \
+	$(call scan_netlists,$$folder,$$(cat $$case)) || exit 1; \
+	trace=0; $(call scan_trace,$$folder) || trace=$$?; \
+	shift=0; ( $(call scan_run,$$folder,$(SCAN_DIR)/expected.json) ) || shift=$$?; \
+	if [ $$trace -ne 0 ] && [ $$shift -ne 0 ] && grep -q '^FAIL: chain' $$folder/compare.log; then \
+		echo "CASE $$case PASS: tracing and shifting both failed as expected"; \
+	else echo "CASE $$case FAIL: trace exit $$trace, shift exit $$shift, logs in $$folder"; exit 1; fi
