@@ -8,10 +8,12 @@ include tools/scan.mk
 PYTHON ?= python3
 VERIFY := $(BUILD)/verify
 
-.PHONY: signoff-scripts signoff-scripts-cases equiv equiv-tile equiv-top equiv-cases equiv-case-tile equiv-case-top
+.PHONY: ci-flow-checks signoff-scripts signoff-scripts-cases equiv equiv-tile equiv-top equiv-cases equiv-case-tile equiv-case-top
 
-signoff-scripts: equiv
-signoff-scripts-cases: equiv-cases
+# CI runs the gate and the proofs after the flow; make signoff runs them all
+ci-flow-checks: flow-gate equiv
+signoff-scripts: flow-gate equiv scan-shift flat-timing
+signoff-scripts-cases: flow-gate-cases equiv-cases scan-shift-cases flat-timing-cases
 
 # equivalence
 # Each level's last netlist against its RTL, in functional mode: scan_en (and scan_mode at the top) held low, the
@@ -120,3 +122,47 @@ scan-shift-cases: scan-shift
 	if [ $$trace -ne 0 ] && [ $$shift -ne 0 ] && grep -q '^FAIL: chain' $$folder/compare.log; then \
 		echo "CASE $$case PASS: tracing and shifting both failed as expected"; \
 	else echo "CASE $$case FAIL: trace exit $$trace, shift exit $$shift, logs in $$folder"; exit 1; fi
+
+# flow gate
+# What each level's final stage reported (slack at SS and FF, its constraint warnings, the router's violations),
+# and a query of the final database for what it did not (unconstrained endpoints, placement, supplies, unrouted
+# nets), against the open items of signoff/pending.
+GATE_DIR := $(VERIFY)/flow_gate
+GATE_SDC_tile := constraints/mlsd_tile/mlsd_tile.sdc
+GATE_SDC_top := constraints/mlsd_top/func.sdc
+GATE_BLOCK_tile := GATE_BLOCK_LEF= GATE_BLOCK_LIB=
+GATE_BLOCK_top = GATE_BLOCK_LEF=$(TILE_LEF) GATE_BLOCK_LIB=$(TILE_LIB_SS)
+
+# $(call gate_query,LEVEL,SDC,LOG)
+gate_query = env GATE_THREADS=$(CHECK_THREADS) GATE_DB=$(BUILD)/mlsd_$(1)/6_final.odb GATE_SDC=$(2) $(GATE_BLOCK_$(1)) \
+	$(TIMING_RUN) tests/flow/flow_gate_query.tcl > $(3) 2>&1 || { tail -n 5 $(3); echo "GATE FAIL mlsd_$(1): the query stopped, log in $(3)"; false; }
+
+.PHONY: flow-gate flow-gate-tile flow-gate-top flow-gate-cases
+
+flow-gate: flow-gate-tile flow-gate-top
+
+flow-gate-tile flow-gate-top: flow-gate-%:
+	@mkdir -p $(GATE_DIR)
+	@$(call gate_query,$*,$(GATE_SDC_$*),$(GATE_DIR)/$*_query.log)
+	@$(PYTHON) tests/flow/flow_gate.py mlsd_$* --build $(BUILD)/mlsd_$* --query-log $(GATE_DIR)/$*_query.log
+
+# The tile's final log with a negative setup slack, a router report with one short and constraints with the clock
+# alone must fail with each item, and pass once a pending list names them all.
+GATE_CASE := $(GATE_DIR)/case_tile
+
+flow-gate-cases:
+	@rm -rf $(GATE_CASE) && mkdir -p $(GATE_CASE)
+	@sed -E -f tests/cases/flow_gate/tile_negative_setup.sed $(TILE)/6_final.log > $(GATE_CASE)/6_final.log
+	@cp tests/cases/flow_gate/tile_route_drc.rpt $(GATE_CASE)/5_route_drc.rpt
+	@$(call gate_query,tile,tests/cases/flow_gate/tile_clock_only.sdc,$(GATE_CASE)/query.log)
+	@status=0; $(PYTHON) tests/flow/flow_gate.py mlsd_tile --build $(GATE_CASE) --query-log $(GATE_CASE)/query.log \
+		> $(GATE_CASE)/gate.log || status=$$?; \
+	for key in setup/ss drc/Short unmatched/STA-0349 unconstrained/; do \
+		grep -q "^MISS flow-gate/mlsd_tile/$$key" $(GATE_CASE)/gate.log || { echo "CASE flow gate FAIL: no miss $$key, log in $(GATE_CASE)/gate.log"; exit 1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "CASE tests/cases/flow_gate PASS: $$(grep -c '^MISS' $(GATE_CASE)/gate.log) misses ($$(grep '^MISS' $(GATE_CASE)/gate.log | cut -d: -f1 | cut -d/ -f3 | sort | uniq -c | xargs))"; \
+	else echo "CASE tests/cases/flow_gate FAIL: the gate passed"; exit 1; fi
+	@$(PYTHON) tests/flow/flow_gate.py mlsd_tile --build $(GATE_CASE) --query-log $(GATE_CASE)/query.log \
+		--pending tests/cases/flow_gate/tile_pending.txt > $(GATE_CASE)/gate_listed.log \
+		&& echo "CASE tests/cases/flow_gate/tile_pending.txt PASS: the same items pass once listed" \
+		|| { echo "CASE tests/cases/flow_gate/tile_pending.txt FAIL: log in $(GATE_CASE)/gate_listed.log"; exit 1; }
