@@ -45,6 +45,7 @@ if {[catch {check_placement -verbose} message]} {
 
 # supplies: every supply pin of every instance, fill and taps too, on a supply net
 set instances 0
+set supply_pins 0
 foreach inst [$block getInsts] {
     incr instances
     foreach iterm [$inst getITerms] {
@@ -52,6 +53,7 @@ foreach inst [$block getInsts] {
         if {$type ni {POWER GROUND}} {
             continue
         }
+        incr supply_pins
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne $type} {
             puts "GATE supply [$inst getName]/[[$iterm getMTerm] getName]"
@@ -74,4 +76,4 @@ foreach net [$block getNets] {
     }
 }
 
-puts "GATE done $instances instances, $nets routed signal nets"
+puts "GATE done $instances instances with $supply_pins supply pins, $nets signal nets of two pins or more"
