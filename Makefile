@@ -152,3 +152,40 @@ clean-tile:
 
 # mlsd_top
 -include flow/mlsd_top/block.mk
+
+# project checks: layout targets, reset check, depth check, equivalence, scan shift, flat timing, flow gate
+include tests/flow/checks.mk
+include tests/depth/depth.mk
+include tests/flow/signoff_scripts.mk
+
+# model
+.PHONY: model-check
+model-check:
+	python3 tests/test_model.py
+
+# continuous integration
+# Function first, because it needs only the sources, then the flow of both levels through routing and the checks of
+# what it built. Sign-off's early run judges each level's constraints and taps on its placed database.
+SIGNOFF_RUN := signoff run
+SIGNOFF_JOBS := 8
+
+.PHONY: ci ci-function ci-early signoff
+ci: ci-function
+	$(MAKE) tile top
+	$(MAKE) ci-early ci-flow-checks checks depth-check
+
+ci-function: model-check
+	$(SIGNOFF_RUN) signoff/mlsd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_top.function
+	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --only lock,design --out $(BUILD)/signoff/mlsd_tile.function
+
+ci-early:
+	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --early $(TILE)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_tile.early
+	$(SIGNOFF_RUN) signoff/mlsd_top.toml --early $(TOP)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_top.early
+
+# Whole sign-off of every level from the sources, the tile first since the top reads its run, then the project's own
+# scripts for what the command does not measure.
+signoff:
+	$(MAKE) tile top
+	$(SIGNOFF_RUN) signoff/mlsd_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_RUN) signoff/mlsd_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) checks depth-check signoff-scripts
