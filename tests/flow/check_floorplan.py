@@ -16,7 +16,9 @@ UTILIZATION_LIMIT_PCT = 68.0
 CHAIN_LIMIT = 500
 CHANNEL_LIMIT_UM = 12.0
 TOP_LAYER = {"mlsd_tile": 5, "mlsd_top": 7}
-EDGE_TOLERANCE_UM = 0.01
+# Pins on the notch's edge stand back from it by up to a fifth of a micron, because the router treats the notch's
+# obstruction as wide and leaves shorts on pins that touch it.
+EDGE_TOLERANCE_UM = 0.2
 
 # slots from the south row up, columns west to east: a tile index, the hub or the CDR notch
 SLOTS = {
@@ -321,10 +323,12 @@ def check_tiles(layout, tile_lef, report):
             report.miss(f"channel {pair} is {layout.um(width):.3f} um wide, over {CHANNEL_LIMIT_UM:g}")
 
     # The notch is the slots of column 2 in rows 3 and 4, from the middle of the channels that bound them to the die's
-    # outer edges.
+    # outer edges. Where the outline is an L, the die's own concave corner bounds it instead, since the pins at the
+    # inner corner stand just outside the cut.
     die = layout.die_box()
     notch = ((boxes[7][2] + boxes[8][0]) // 2, (boxes[4][3] + boxes[2][1]) // 2, die[2], die[3])
-    return notch
+    corner = inner_corner(layout, notch)
+    return (corner[0], corner[1], die[2], die[3])
 
 
 def check_notch(layout, lef, notch, report):
