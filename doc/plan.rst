@@ -83,14 +83,15 @@ PM(a) + BM(a) - PM(b) - BM(b) from a carry-save stage, which avoids forming
 the sums before comparing them. The low-margin test is registered one cycle
 after the decisions because it only feeds the counters.
 
-The latency is D + 8 cycles, 12 at D = 4, against the bound of 13. The spare
-cycle is held in reserve for the transport or the decision hop, and has not
-been spent.
+The latency is D + 8 cycles, 12 at D = 4 against the bound of 13, and 13 at
+the built depth of 5 against 14. The spare cycle is held in reserve for the
+transport or the decision hop, and has not been spent: on the routed top the
+transport has about 160 ps of slack and the decision hop about 340 ps.
 
 Sizes
 -----
 
-Flops of a tile at D = 4:
+Flops of a tile at D = 4 (the planned depth):
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +129,16 @@ With six chains a tile chain holds about 350 flops at D = 4 and about 470 at
 D = 6, both within the 500-flop limit, so the tile's scan ports do not change
 with D.
 
-The cell counts from trial synthesis, and the choice of D that follows from
-them, are recorded below once synthesis has run.
+Trial synthesis at SS with LVT cells gave 20,241 tile cells at D = 4, 24,065
+at D = 5 and 27,581 at D = 6, against the estimate of 26,000 at D = 4. The
+top's own logic came to 8,769 cells, and about 20,000 once placed with its
+channel repeaters. Twelve tiles and the top therefore come to roughly 290,000
+placed cells at D = 4 and 335,000 at D = 5, so the block is built at D = 5,
+the depth nearest the planned 330,000. At D = 5 the latency is 13 cycles
+against a bound of 14, tiles 1 and 10 reach across the block edge as well as
+tiles 0 and 11, and a tile holds 2,423 flops in six chains of about 404. The
+routed figures are 26,289 placed cells a tile and 20,217 in the top (the run
+records give the details).
 
 Clocks
 ------

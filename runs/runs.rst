@@ -1,0 +1,107 @@
+Runs
+====
+
+Every flow run that decided something, newest last. Slack is at the SS corner
+for setup and the FF corner for hold, with 5% OCV and the specification's
+uncertainty, in ps. "flow" figures are the flow's own reports, "sign-off" ones
+come from the ``signoff`` command. Area is standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 9 8 8 9 7 10 11
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - trial synthesis D = 4
+     - tile
+     - placement
+     - +76.9 (flow)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,103
+     - `trial_synthesis`_
+   * - trial synthesis D = 5
+     - tile
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,664
+     - `trial_synthesis`_
+   * - trial synthesis D = 6
+     - tile
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,252
+     - `trial_synthesis`_
+   * - first route D = 5
+     - tile
+     - routed, GDS
+     - +55.5 (flow)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,740
+     - `tile_first_route`_
+   * - first sign-off
+     - tile
+     - whole run
+     - +62.1 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,740
+     - `tile_first_signoff`_
+   * - first placement
+     - top
+     - placement
+     - -967.9 (flow)
+     - -3,231
+     - +38
+     - n/a
+     - n/a
+     - n/a
+     - `top_first_route`_
+   * - first route
+     - top
+     - routed, GDS
+     - +155.6 (flow)
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,629
+     - `top_first_route`_
+   * - timing and layout
+     - top
+     - sign-off, timing and layout groups
+     - +170.7 (sign-off)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,629
+     - `top_first_route`_
+
+.. _trial_synthesis: trial_synthesis.rst
+.. _tile_first_route: tile_first_route.rst
+.. _tile_first_signoff: tile_first_signoff.rst
+.. _top_first_route: top_first_route.rst
