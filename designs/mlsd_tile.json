@@ -20,6 +20,7 @@
     "top": "mlsd_tb",
     "files": [
       "rtl/mlsd_sync.sv",
+      "rtl/mlsd_reset_mux.sv",
       "rtl/mlsd_clock_gate.sv",
       "rtl/mlsd_distributor.sv",
       "rtl/mlsd_assembler.sv",

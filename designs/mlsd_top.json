@@ -7,6 +7,7 @@
     "rtl/mlsd_merge.sv",
     "rtl/mlsd_tile.sv",
     "rtl/mlsd_sync.sv",
+    "rtl/mlsd_reset_mux.sv",
     "rtl/mlsd_clock_gate.sv",
     "rtl/mlsd_distributor.sv",
     "rtl/mlsd_assembler.sv",

@@ -55,8 +55,19 @@ module mlsd_top #(
     .data_out (apb_reset_synced_n)
   );
 
-  assign core_reset_n = scan_mode ? core_rst_n : core_reset_synced_n;
-  assign apb_reset_n = scan_mode ? presetn : apb_reset_synced_n;
+  mlsd_reset_mux u_core_reset_mux (
+    .test_mode      (scan_mode),
+    .pin_reset_n    (core_rst_n),
+    .synced_reset_n (core_reset_synced_n),
+    .reset_n        (core_reset_n)
+  );
+
+  mlsd_reset_mux u_apb_reset_mux (
+    .test_mode      (scan_mode),
+    .pin_reset_n    (presetn),
+    .synced_reset_n (apb_reset_synced_n),
+    .reset_n        (apb_reset_n)
+  );
 
   // sample distributor
   logic [12*WINDOW_BITS-1:0] win_data;

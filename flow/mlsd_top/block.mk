@@ -1,7 +1,7 @@
 # mlsd_top: synthesis against the tile's timing view, then floorplan to GDS and the hand-off views, into build/mlsd_top/
 
 TOP := $(BUILD)/mlsd_top
-TOP_RTL := rtl/mlsd_config_pkg.sv rtl/mlsd_sync.sv rtl/mlsd_clock_gate.sv rtl/mlsd_distributor.sv rtl/mlsd_assembler.sv rtl/mlsd_regbank.sv rtl/mlsd_top.sv
+TOP_RTL := rtl/mlsd_config_pkg.sv rtl/mlsd_sync.sv rtl/mlsd_reset_mux.sv rtl/mlsd_clock_gate.sv rtl/mlsd_distributor.sv rtl/mlsd_assembler.sv rtl/mlsd_regbank.sv rtl/mlsd_top.sv
 TOP_SDC := constraints/mlsd_top/func.sdc constraints/mlsd_top/mlsd_top.sdc
 TOP_SETUP := flow/mlsd_top/setup.tcl flow/mlsd_top/reports.tcl flow/mlsd_tile/m6_feed.tcl flow/lib/asap7.tcl flow/lib/scan.tcl
 

@@ -22,7 +22,7 @@ seed=${SEED:-1}
 blocks=${BLOCKS:-300}
 build=${DEPTH_BUILD:-build/depth}
 design=designs/mlsd_top.json
-cell_model=rtl/cells/ICGx1_ASAP7_75t_L.sv
+cell_models=(rtl/cells/ICGx1_ASAP7_75t_L.sv rtl/cells/INVx1_ASAP7_75t_L.sv rtl/cells/AO22x1_ASAP7_75t_L.sv)
 
 cannot_run() {
   echo "DEPTH CHECK ERROR: $*"
@@ -30,7 +30,9 @@ cannot_run() {
 }
 
 [ -f "$design" ] || cannot_run "$design is missing"
-[ -f "$cell_model" ] || cannot_run "$cell_model is missing"
+for model in "${cell_models[@]}"; do
+  [ -f "$model" ] || cannot_run "$model is missing"
+done
 [ -z "$patch_file" ] || [ -f "$patch_file" ] || cannot_run "$patch_file is missing"
 command -v verilator > /dev/null || cannot_run "verilator is not on PATH"
 
@@ -81,7 +83,7 @@ for depth in "${depths[@]}"; do
   verilator --binary --timing -j 4 --timescale 1ps/10fs -Wno-fatal \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --top-module depth_check -Mdir "$out/obj" -o depth_check \
-    "$cell_model" "${sources[@]}" tests/depth/depth_check.sv > "$out/build.log" 2>&1 \
+    "${cell_models[@]}" "${sources[@]}" tests/depth/depth_check.sv > "$out/build.log" 2>&1 \
     || { tail -n 20 "$out/build.log"; cannot_run "depth $depth: build failed"; }
   built=$(date +%s)
 

@@ -37,7 +37,7 @@ check-vt-tile:
 
 # four-state reset run of the whole RTL
 XCHECK_DIR := build/checks/xcheck
-XCHECK_SOURCES = rtl/cells/ICGx1_ASAP7_75t_L.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mlsd_top.json"))["files"]))')
+XCHECK_SOURCES = rtl/cells/ICGx1_ASAP7_75t_L.sv rtl/cells/INVx1_ASAP7_75t_L.sv rtl/cells/AO22x1_ASAP7_75t_L.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mlsd_top.json"))["files"]))')
 XCHECK_BENCH := tests/xcheck/mlsd_xcheck_tb.sv
 
 check-xprop:

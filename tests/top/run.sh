@@ -14,8 +14,8 @@ mkdir -p "$out"
 verilator --binary --timing -j 4 --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-lint -Wno-style \
   -GDEPTH="$depth" --top-module mlsd_top_test -Mdir "$out/obj" -o mlsd_top_test \
-  rtl/cells/ICGx1_ASAP7_75t_L.sv \
-  rtl/mlsd_sync.sv rtl/mlsd_clock_gate.sv rtl/mlsd_distributor.sv rtl/mlsd_assembler.sv rtl/mlsd_regbank.sv \
+  rtl/cells/ICGx1_ASAP7_75t_L.sv rtl/cells/INVx1_ASAP7_75t_L.sv rtl/cells/AO22x1_ASAP7_75t_L.sv \
+  rtl/mlsd_config_pkg.sv rtl/mlsd_sync.sv rtl/mlsd_reset_mux.sv rtl/mlsd_clock_gate.sv rtl/mlsd_distributor.sv rtl/mlsd_assembler.sv rtl/mlsd_regbank.sv \
   $tile_files rtl/mlsd_top.sv tests/top/mlsd_top_test.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 "$out/obj/mlsd_top_test" +verilator+rand+reset+2 +verilator+seed+"$seed" "$@" | tee "$out/run_seed${seed}.log"
