@@ -66,7 +66,9 @@ proc trim_tile_clocks {insertion corners cells threshold {estimate {estimate_par
         set best ""
         set best_cost [offset_cost [dict get $offsets $index]]
         if {$buffer ne "NULL"} {
+            # a trim buffer of an earlier stage is held by dont_touch, which bars a new size
             set best [[$buffer getMaster] getName]
+            unset_dont_touch [$buffer getName]
         } elseif {[dict get $offsets $index [lindex $corners 0]] > -$threshold} {
             continue
         } else {
@@ -74,7 +76,8 @@ proc trim_tile_clocks {insertion corners cells threshold {estimate {estimate_par
             set gate_clock [$gate findITerm CLK]
             set feed [$gate_clock getNet]
             set buffer [odb::dbInst_create $block [$db findMaster [lindex $cells 0]] tile_clock_trim_$index]
-            set net [odb::dbNet_create $block tile_clock_trim_$index]
+            # the net must not share the buffer's name, which a Verilog netlist can't hold
+            set net [odb::dbNet_create $block tile_clock_trimmed_$index]
             $net setSigType CLOCK
             $gate_clock disconnect
             [$buffer findITerm A] connect $feed
