@@ -1,5 +1,6 @@
-# GDS of a routed ASAP7 layout: its DEF with the kit's cells as instances, by the platform's layer map.
-# Run by KLayout with -rd def_file=DEF -rd gds_file=GDS.
+# GDS of a routed ASAP7 layout: its DEF with the kit's cells, and a hardened block's own GDS, as instances, by the
+# platform's layer map. Run by KLayout with -rd def_file=DEF -rd gds_file=GDS, and for a top with a block also
+# -rd block_lef=LEF -rd block_gds=GDS -rd block_name=NAME.
 
 import os
 
@@ -19,11 +20,18 @@ config = options.lefdef_config
 config.lef_files = [tech_lef, cell_lef]
 config.read_lef_with_def = False
 
-# Every macro is taken from the cells' GDS, none is drawn from its LEF.
+# Every macro is taken from a GDS, none is drawn from its LEF: the kit's cells from theirs, a block from its own.
 cells = db.Layout()
 cells.read(cell_gds)
-config.macro_resolution_mode = 2
 config.macro_layouts = [cells]
+if "block_gds" in globals():
+    config.lef_files = [tech_lef, cell_lef, os.path.abspath(block_lef)]
+    block = db.Layout()
+    block.read(block_gds)
+    if block_name not in [cell.name for cell in block.top_cells()]:
+        raise SystemExit(f"{block_gds} has no top cell {block_name}")
+    config.macro_layouts = [cells, block]
+config.macro_resolution_mode = 2
 
 layout = db.Layout()
 layout.read(def_file, options)

@@ -38,7 +38,11 @@ puts [format "utilization: %d cells and taps, %.1f um2 over a core of %.1f um2, 
     $cell_count $cell_area $core_area [expr {100 * $cell_area / $core_area}]]
 
 # timing on extracted wires
-extract_wires $build_dir/6_final.spef
+extract_wires $build_dir/6_final.spef $tile_corners
+
+# The constraints are read again on the extracted wires, which decide the port budgets' reference register.
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
 set report $build_dir/6_final_timing.rpt
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report

@@ -23,5 +23,5 @@ set ::timing_view 1
 read_sdc $sdc_file
 set_kit_rc
 unset_case_analysis [get_ports scan_en]
-extract_wires $build_dir/views_$view_corner.spef
+extract_wires $build_dir/views_$view_corner.spef $tile_corners
 write_timing_model -library_name mlsd_tile_$view_corner -cell_name mlsd_tile $build_dir/mlsd_tile_$view_corner.lib

@@ -3,7 +3,7 @@
 TOP := $(BUILD)/mlsd_top
 TOP_RTL := rtl/mlsd_config_pkg.sv rtl/mlsd_sync.sv rtl/mlsd_reset_mux.sv rtl/mlsd_clock_gate.sv rtl/mlsd_distributor.sv rtl/mlsd_assembler.sv rtl/mlsd_regbank.sv rtl/mlsd_top.sv
 TOP_SDC := constraints/mlsd_top/func.sdc constraints/mlsd_top/mlsd_top.sdc
-TOP_SETUP := flow/mlsd_top/setup.tcl flow/mlsd_top/reports.tcl flow/mlsd_tile/m6_feed.tcl flow/lib/asap7.tcl flow/lib/scan.tcl
+TOP_SETUP := flow/mlsd_top/setup.tcl flow/mlsd_top/reports.tcl flow/mlsd_tile/m6_feed.tcl flow/lib/asap7.tcl flow/lib/scan.tcl flow/lib/routed.tcl
 
 # The tile is a hardened block at the top, read by its abstract and the timing views of the tile's flow, and its
 # registers are clocked at its clk pin plus the insertion delay that the tile's flow reports.
@@ -82,11 +82,11 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.sdc &: $(T
 	$(call run_stage,$(TOP)/6_final.log,$(TOP_ENV) $(PNR_RUN) flow/mlsd_top/final.tcl)
 
 # GDS: the final DEF merged with the kit's cells and the tile's GDS
-$(TOP)/6_final_gds.md5: $(TOP)/6_final.def $(TILE_LEF) $(TILE_GDS) flow/mlsd_top/gds.py FORCE
+$(TOP)/6_final_gds.md5: $(TOP)/6_final.def $(TILE_LEF) $(TILE_GDS) flow/lib/gds.py FORCE
 	$(call content_stamp,$(GDS_RUN))
 
 $(TOP)/6_final.gds: $(TOP)/6_final_gds.md5
-	$(call run_stage,$(TOP)/6_final_gds.log,$(GDS_RUN) flow/mlsd_top/gds.py -rd def_file=$(TOP)/6_final.def -rd tile_lef=$(TILE_LEF) -rd tile_gds=$(TILE_GDS) -rd gds_file=$@)
+	$(call run_stage,$(TOP)/6_final_gds.log,$(GDS_RUN) flow/lib/gds.py -rd def_file=$(TOP)/6_final.def -rd block_lef=$(TILE_LEF) -rd block_gds=$(TILE_GDS) -rd block_name=mlsd_tile -rd gds_file=$@)
 
 # picture of the routed top, small enough for the README
 $(TOP)/6_final_picture.md5: $(TOP)/6_final.def $(TILE_LEF) flow/mlsd_top/final_picture.tcl flow/lib/asap7.tcl FORCE
@@ -125,12 +125,15 @@ $(TOP_VIEWS)/mlsd_top.gds: $(TOP)/6_final.gds
 	cp $< $@
 
 # The drop sources in the sign-off configuration are points on the bump pads of the floorplan: top-sources writes
-# them there, and top-sources-check fails while they differ.
+# them there, and top-sources-check fails while they differ. M9 is thin, so one source at a bump's centre would
+# overstate the drop: the floorplan lists the middle of each strap under a bump, fed along the 17 um it covers.
+BUMP_SPREAD := -8,-4,0,4,8
+
 top-sources: $(TOP)/2_floorplan.odb
-	python3 flow/mlsd_top/bump_sources.py $(TOP)/2_floorplan_bumps.txt signoff/mlsd_top.toml --update
+	python3 flow/lib/drop_sources.py $(TOP)/2_floorplan_bumps.txt signoff/mlsd_top.toml --target top-sources --spread=$(BUMP_SPREAD) --update
 
 top-sources-check: $(TOP)/2_floorplan.odb
-	python3 flow/mlsd_top/bump_sources.py $(TOP)/2_floorplan_bumps.txt signoff/mlsd_top.toml --check
+	python3 flow/lib/drop_sources.py $(TOP)/2_floorplan_bumps.txt signoff/mlsd_top.toml --target top-sources --spread=$(BUMP_SPREAD) --check
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb

@@ -17,10 +17,7 @@ unset_case_analysis [get_ports scan_en]
 # hub's registers.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -max_skew 20
 
-# The port budgets count from the mean arrival at the registers, which the constraints read once the tree stands.
 set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # tile clock trim
@@ -34,6 +31,12 @@ detailed_placement
 estimate_parasitics -placement
 puts "tile clocks after the trim:"
 report_tile_clocks [tile_clock_offsets $insertion $top_corners]
+
+# The port budgets count from the register whose clock arrives nearest the mean, which the constraints pick as they
+# are read. They are read again on the finished tree and its wires, or the flow and sign-off time the ports against
+# different registers.
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
 
 # repair
 # Hold is repaired with 10 ps in hand at both corners, because the tile's own paths read a few ps worse in flat

@@ -6,16 +6,19 @@ source flow/mlsd_top/setup.tcl
 source flow/mlsd_top/tile_clocks.tcl
 
 read_db $build_dir/5_route.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
 set_top_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
-unset_case_analysis [get_ports scan_en]
 
 # timing on extracted wires
 # The database is written first, because the extraction drops the router's patches from it.
 write_db $build_dir/5_eco.odb
-extract_wires $build_dir/5_route.spef
+extract_wires $build_dir/5_route.spef $top_corners
+
+# The constraints are read on the extracted wires, so that the port budgets count from the register that sign-off
+# picks as nearest the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
 set insertion [tile_insertion $::env(TILE_INSERTION)]
 puts "tile clocks on extracted wires:"
 report_tile_clocks [tile_clock_offsets $insertion $top_corners]
@@ -24,23 +27,6 @@ foreach corner $top_corners {
         [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
 }
 
-# pins of every signal net, to find the nets that the edits touch
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set terms {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
 set before [net_pins]
 
 # tile clock trim
@@ -61,7 +47,8 @@ puts "tile clock trim: $trim_after"
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {!$trimmed && $setup >= 5 && $hold >= 5} {
+# Sign-off's hold reads a few ps below the flow's at the sample ports, so hold is mended below 10 ps.
+if {!$trimmed && $setup >= 5 && $hold >= 10} {
     puts "eco: nothing to mend"
     exit
 }
@@ -69,33 +56,20 @@ if {!$trimmed && $setup >= 5 && $hold >= 5} {
 # repair
 # Hold is repaired to 15 ps, since the new wires of the repaired nets take back a few ps of it.
 global_route -start_incremental
-if {$setup < 5 || $hold < 5} {
+if {$setup < 5 || $hold < 10} {
     repair_timing -setup -hold -setup_margin 10 -hold_margin 15
 }
 detailed_placement
 check_placement -verbose
 
-# Every net whose pins changed, moved or are new loses its wires, and the incremental route lays them again.
-set block [ord::get_db_block]
-set rerouted 0
-dict for {name terms} [net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
-        continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "eco: $rerouted nets to route again"
+puts "eco: [unroute_changed_nets $before] nets to route again"
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/5_eco_drc.rpt
 check_route_violations $build_dir/5_eco_drc.rpt
 
 write_db $build_dir/5_eco.odb
 
-extract_wires $build_dir/5_eco.spef
+extract_wires $build_dir/5_eco.spef $top_corners
 foreach corner $top_corners {
     puts [format "%s after the eco: setup %.1f ps, hold %.1f ps" $corner \
         [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]

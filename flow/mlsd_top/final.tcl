@@ -8,9 +8,6 @@ read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_top_rc
-
-# The hand-off constraints are those of func as the layout has them, after the tree, before scan_en is freed below.
-write_sdc $build_dir/6_final.sdc
 unset_case_analysis [get_ports scan_en]
 
 # fill
@@ -44,7 +41,13 @@ puts [format "utilization: cells and taps %.1f um2 over rows of %.1f um2, %.1f%%
 report_top_cells
 
 # timing on extracted wires
-extract_wires $build_dir/6_final.spef
+extract_wires $build_dir/6_final.spef $top_corners
+
+# The constraints are read again on the extracted wires, which decide the port budgets' reference register. The
+# hand-off constraints are those of func as the layout has them, before scan_en is freed.
+read_sdc $sdc_file
+write_sdc $build_dir/6_final.sdc
+unset_case_analysis [get_ports scan_en]
 set report $build_dir/6_final_timing.rpt
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report

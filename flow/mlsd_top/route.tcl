@@ -16,6 +16,8 @@ unset_case_analysis [get_ports scan_en]
 # M7 and come down to the tile pins in the channels.
 global_route -verbose -congestion_report_file $build_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
 puts [format "global route: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # repair on the global routes

@@ -2,6 +2,7 @@
 
 source flow/lib/asap7.tcl
 source flow/lib/scan.tcl
+source flow/lib/routed.tcl
 source flow/mlsd_tile/m6_feed.tcl
 source flow/mlsd_top/reports.tcl
 
@@ -78,26 +79,3 @@ proc tile_instances {} {
     return $tiles
 }
 
-# Stops the stage if the router's report lists any violation.
-proc check_route_violations {report} {
-    set file [open $report]
-    set count [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-    if {$count} {
-        error "the detailed route leaves $count violations, listed in $report"
-    }
-}
-
-# Extracts the routed wires and has every corner's timing read them.
-proc extract_wires {spef} {
-    global kit_rcx_rules top_corners
-    extract_parasitics -ext_model_file $kit_rcx_rules
-    write_spef $spef
-    if {[llength $top_corners] == 1} {
-        read_spef $spef
-        return
-    }
-    foreach corner $top_corners {
-        read_spef -corner $corner $spef
-    }
-}

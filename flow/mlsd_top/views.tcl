@@ -24,8 +24,8 @@ read_sdc $sdc_file
 set_top_rc
 unset_case_analysis [get_ports scan_en]
 if {$view_corner eq "ss"} {
-    extract_wires $views/mlsd_top.spef
+    extract_wires $views/mlsd_top.spef $top_corners
 } else {
-    extract_wires $build_dir/views_$view_corner.spef
+    extract_wires $build_dir/views_$view_corner.spef $top_corners
 }
 write_timing_model -library_name mlsd_top_$view_corner -cell_name mlsd_top $views/mlsd_top_$view_corner.lib

@@ -1,26 +1,27 @@
 #!/usr/bin/env python3
-"""Drop sources of the tile's sign-off configuration, from the feed points that its floorplan writes."""
+"""Drop sources of a sign-off configuration, from the supply points that a floorplan writes."""
 
 import argparse
 import re
 import sys
 
 
-def feed_points(path):
+def supply_points(path, spread):
     points = {"VDD": [], "VSS": []}
-    with open(path) as feed:
-        header = feed.readline().split()
+    with open(path) as listing:
+        header = listing.readline().split()
         if header != ["net", "layer", "x_um", "y_um"]:
             raise SystemExit(f"{path}: unexpected header {header}")
-        for number, line in enumerate(feed, start=2):
+        for number, line in enumerate(listing, start=2):
             words = line.split()
             if len(words) != 4 or words[0] not in points:
                 raise SystemExit(f"{path}:{number}: cannot read '{line.rstrip()}'")
             net, layer, x, y = words
-            points[net].append((layer, float(x), float(y)))
+            for dy in spread:
+                points[net].append((layer, float(x), float(y) + dy))
     for net, found in points.items():
         if not found:
-            raise SystemExit(f"{path}: no feed point on {net}")
+            raise SystemExit(f"{path}: no point on {net}")
     return points
 
 
@@ -33,14 +34,17 @@ def source_list(net, points):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("feed")
+    parser.add_argument("points")
     parser.add_argument("config")
+    parser.add_argument("--spread", default="0", help="y offsets in um at which each listed point is fed")
+    parser.add_argument("--target", required=True, help="the make target that writes the sources")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--check", action="store_true")
     action.add_argument("--update", action="store_true")
     arguments = parser.parse_args()
 
-    points = feed_points(arguments.feed)
+    spread = [float(dy) for dy in arguments.spread.split(",")]
+    points = supply_points(arguments.points, spread)
     with open(arguments.config) as config:
         text = config.read()
 
@@ -51,16 +55,17 @@ def main():
             raise SystemExit(f"{arguments.config}: needs one multi-line sources.{net} list")
         new_text = pattern.sub(source_list(net, points[net]), new_text)
 
+    count = sum(map(len, points.values()))
     if new_text == text:
-        print(f"{arguments.config}: drop sources equal the {sum(map(len, points.values()))} feed points")
+        print(f"{arguments.config}: drop sources equal the {count} points from {arguments.points}")
         return 0
-    # The drop check must be fed exactly where the top's M6 straps cross the tile's M5, so any difference fails.
+    # The drop check must be fed exactly where the floorplan puts the supply, so any difference fails.
     if arguments.check:
-        print(f"{arguments.config}: drop sources differ from the feed points in {arguments.feed}; run make tile-sources")
+        print(f"{arguments.config}: drop sources differ from {arguments.points}; run make {arguments.target}")
         return 1
     with open(arguments.config, "w") as config:
         config.write(new_text)
-    print(f"{arguments.config}: drop sources written from {arguments.feed}")
+    print(f"{arguments.config}: {count} drop sources written from {arguments.points}")
     return 0
 
 
