@@ -38,7 +38,7 @@ help:
 TILE := $(BUILD)/mlsd_tile
 TILE_RTL := rtl/mlsd_config_pkg.sv rtl/mlsd_bmu.sv rtl/mlsd_acs.sv rtl/mlsd_merge.sv rtl/mlsd_tile.sv
 TILE_SDC := constraints/mlsd_tile/mlsd_tile.sdc
-TILE_SETUP := flow/mlsd_tile/setup.tcl flow/mlsd_tile/m6_feed.tcl flow/lib/asap7.tcl flow/lib/scan.tcl
+TILE_SETUP := flow/mlsd_tile/setup.tcl flow/mlsd_tile/m6_feed.tcl flow/lib/asap7.tcl flow/lib/scan.tcl flow/lib/routed.tcl
 TILE_ENV := BUILD_DIR=$(TILE)
 
 # 1 synthesis
@@ -130,10 +130,10 @@ $(TILE_LIB_FF): $(TILE)/views_ff.md5
 # The drop sources in the sign-off configuration are the floorplan's feed points: tile-sources writes them there, and
 # tile-sources-check fails while they differ.
 tile-sources: $(TILE)/2_floorplan.odb
-	python3 flow/mlsd_tile/feed_sources.py $(TILE)/2_floorplan_feed.txt signoff/mlsd_tile.toml --update
+	python3 flow/lib/drop_sources.py $(TILE)/2_floorplan_feed.txt signoff/mlsd_tile.toml --target tile-sources --update
 
 tile-sources-check: $(TILE)/2_floorplan.odb
-	python3 flow/mlsd_tile/feed_sources.py $(TILE)/2_floorplan_feed.txt signoff/mlsd_tile.toml --check
+	python3 flow/lib/drop_sources.py $(TILE)/2_floorplan_feed.txt signoff/mlsd_tile.toml --target tile-sources --check
 
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
@@ -163,6 +163,12 @@ include tests/flow/signoff_scripts.mk
 model-check:
 	python3 tests/test_model.py
 
+# directed tests of the tile and the top at the hardened depth, from the RTL's early development
+.PHONY: unit-tests
+unit-tests:
+	sh tests/tile/run.sh 5
+	bash tests/top/run.sh 5 1
+
 # continuous integration
 # Function first, because it needs only the sources, then the flow of both levels through routing and the checks of
 # what it built. Sign-off's early run judges each level's constraints and taps on its placed database.
@@ -188,4 +194,4 @@ signoff:
 	$(MAKE) tile top
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_RUN) signoff/mlsd_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) checks depth-check signoff-scripts
+	$(MAKE) checks depth-check unit-tests signoff-scripts

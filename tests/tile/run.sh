@@ -14,7 +14,7 @@ for depth in $depths; do
   mkdir -p "$out"
   verilator --binary --timing -j 4 --top-module tile_check -GDEPTH="$depth" \
     --Mdir "$out" -o tile_check \
-    "$rtl/mlsd_bmu.sv" "$rtl/mlsd_acs.sv" "$rtl/mlsd_merge.sv" "$rtl/mlsd_tile.sv" \
+    "$rtl/mlsd_config_pkg.sv" "$rtl/mlsd_bmu.sv" "$rtl/mlsd_acs.sv" "$rtl/mlsd_merge.sv" "$rtl/mlsd_tile.sv" \
     "$root/tests/tile/tile_check.sv" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "TILE CHECK FAIL: depth $depth does not build"; exit 1; }
   "$out/tile_check" +seed="$seed" +cycles="$cycles" > "$out/run.log" 2>&1 || true
   grep -E '^(depth|MISMATCH|MODEL|TILE CHECK)' "$out/run.log" | head -15
