@@ -245,8 +245,11 @@ Power
 The tile grid is M1 and M2 rails with M5 straps, which are the tile's supply
 pins. The top adds M6 straps at most 16 um apart and M7 straps at most 25 um
 apart over the tiles, then M8 and M9 straps fed by bump pads on M9 at a 50 um
-pitch for each rail. The static drop limit of 3% is shared out as 1% inside
-the tile and 2% in the top. The tile's own check is fed where the top's M6
+pitch for each rail. The M7 straps stand every 12 um for each rail, closer
+than they need to, because they feed the M6 runs under the hub's dense logic.
+That takes about 9% of the M7 tracks over the tiles rather than the 5% first
+estimated, and the buses still route without overflow. The static drop limit
+of 3% is shared out as 1% inside the tile and 2% in the top. The tile's own check is fed where the top's M6
 straps cross its M5 straps, so the run along M5 counts in the tile's share.
 The M6 straps stand at the same offsets in every tile slot, symmetric about
 the tile's mid-height, so that a mirrored tile sees the same feed points and
