@@ -35,7 +35,16 @@
     "instance": "dut.u_tile_0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=apb_reset +seed=3",
+      "+test=both_resets +seed=4",
+      "+test=level_change +seed=5",
+      "+test=bypass +seed=6",
+      "+test=registers +seed=7",
+      "+test=gaps_extremes +seed=8",
+      "+test=tail +seed=9",
+      "+test=margin_align +seed=10"
     ]
   },
   "spec": "doc/interface.rst",
