@@ -50,5 +50,10 @@ missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
 if missing:
     raise SystemExit(f"cells without a layout: {', '.join(sorted(missing))}")
 
-layout.write(gds_file)
+# Without timestamps the same layout always streams to the same bytes, so that a rebuild leaves sign-off's record
+# of the GDS standing.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"{gds_file}: {top.name}, {sum(1 for _ in top.each_inst())} instances from {def_file}")
