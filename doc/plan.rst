@@ -253,4 +253,10 @@ of 3% is shared out as 1% inside the tile and 2% in the top. The tile's own chec
 straps cross its M5 straps, so the run along M5 counts in the tile's share.
 The M6 straps stand at the same offsets in every tile slot, symmetric about
 the tile's mid-height, so that a mirrored tile sees the same feed points and
-every slot matches the tile's own check.
+every slot matches the tile's own check. VSS has a strap at mid-height and VDD
+a pair 1.08 um either side of it, because the top's drop analysis draws each
+tile's current from the middle of its M5 straps. Fed only 7.4 um away, that
+M5 run alone cost VDD 16 mV, and the top dropped 3.3% with 14 mW a tile. With
+the pair it dropped 1.4% on each rail. The west margin, where the sample input
+buffers stand, has a VDD M7 strap of its own, since the first one of the
+regular set lies over tile column 0.

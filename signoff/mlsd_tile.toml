@@ -36,70 +36,104 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 sources.VDD = [
     ["M5", 3.432, 8.421],
     ["M5", 3.432, 23.237],
+    ["M5", 3.432, 29.565],
+    ["M5", 3.432, 31.725],
     ["M5", 3.432, 38.053],
     ["M5", 3.432, 52.869],
     ["M5", 8.832, 8.421],
     ["M5", 8.832, 23.237],
+    ["M5", 8.832, 29.565],
+    ["M5", 8.832, 31.725],
     ["M5", 8.832, 38.053],
     ["M5", 8.832, 52.869],
     ["M5", 14.232, 8.421],
     ["M5", 14.232, 23.237],
+    ["M5", 14.232, 29.565],
+    ["M5", 14.232, 31.725],
     ["M5", 14.232, 38.053],
     ["M5", 14.232, 52.869],
     ["M5", 19.632, 8.421],
     ["M5", 19.632, 23.237],
+    ["M5", 19.632, 29.565],
+    ["M5", 19.632, 31.725],
     ["M5", 19.632, 38.053],
     ["M5", 19.632, 52.869],
     ["M5", 25.032, 8.421],
     ["M5", 25.032, 23.237],
+    ["M5", 25.032, 29.565],
+    ["M5", 25.032, 31.725],
     ["M5", 25.032, 38.053],
     ["M5", 25.032, 52.869],
     ["M5", 30.432, 8.421],
     ["M5", 30.432, 23.237],
+    ["M5", 30.432, 29.565],
+    ["M5", 30.432, 31.725],
     ["M5", 30.432, 38.053],
     ["M5", 30.432, 52.869],
     ["M5", 35.832, 8.421],
     ["M5", 35.832, 23.237],
+    ["M5", 35.832, 29.565],
+    ["M5", 35.832, 31.725],
     ["M5", 35.832, 38.053],
     ["M5", 35.832, 52.869],
     ["M5", 41.232, 8.421],
     ["M5", 41.232, 23.237],
+    ["M5", 41.232, 29.565],
+    ["M5", 41.232, 31.725],
     ["M5", 41.232, 38.053],
     ["M5", 41.232, 52.869],
     ["M5", 46.632, 8.421],
     ["M5", 46.632, 23.237],
+    ["M5", 46.632, 29.565],
+    ["M5", 46.632, 31.725],
     ["M5", 46.632, 38.053],
     ["M5", 46.632, 52.869],
     ["M5", 52.032, 8.421],
     ["M5", 52.032, 23.237],
+    ["M5", 52.032, 29.565],
+    ["M5", 52.032, 31.725],
     ["M5", 52.032, 38.053],
     ["M5", 52.032, 52.869],
     ["M5", 57.432, 8.421],
     ["M5", 57.432, 23.237],
+    ["M5", 57.432, 29.565],
+    ["M5", 57.432, 31.725],
     ["M5", 57.432, 38.053],
     ["M5", 57.432, 52.869],
     ["M5", 62.832, 8.421],
     ["M5", 62.832, 23.237],
+    ["M5", 62.832, 29.565],
+    ["M5", 62.832, 31.725],
     ["M5", 62.832, 38.053],
     ["M5", 62.832, 52.869],
     ["M5", 68.232, 8.421],
     ["M5", 68.232, 23.237],
+    ["M5", 68.232, 29.565],
+    ["M5", 68.232, 31.725],
     ["M5", 68.232, 38.053],
     ["M5", 68.232, 52.869],
     ["M5", 73.632, 8.421],
     ["M5", 73.632, 23.237],
+    ["M5", 73.632, 29.565],
+    ["M5", 73.632, 31.725],
     ["M5", 73.632, 38.053],
     ["M5", 73.632, 52.869],
     ["M5", 79.032, 8.421],
     ["M5", 79.032, 23.237],
+    ["M5", 79.032, 29.565],
+    ["M5", 79.032, 31.725],
     ["M5", 79.032, 38.053],
     ["M5", 79.032, 52.869],
     ["M5", 84.432, 8.421],
     ["M5", 84.432, 23.237],
+    ["M5", 84.432, 29.565],
+    ["M5", 84.432, 31.725],
     ["M5", 84.432, 38.053],
     ["M5", 84.432, 52.869],
     ["M5", 89.832, 8.421],
     ["M5", 89.832, 23.237],
+    ["M5", 89.832, 29.565],
+    ["M5", 89.832, 31.725],
     ["M5", 89.832, 38.053],
     ["M5", 89.832, 52.869],
 ]

@@ -108,6 +108,9 @@ puts "M6 straps: $m6_count"
 # M7 over everything, each rail every 12 um, which keeps the M6 runs between M7 feeds short under the hub's dense
 # logic as well as over the tiles
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 5.456 -pitch 12.0 -offset 6.0
+# The first VDD strap of that set stands over tile column 0, so the west margin with the sample input buffers was
+# fed only along 8 um of M6. It gets a VDD strap of its own.
+add_pdn_stripe -grid top -layer M7 -nets VDD -width 0.544 -number_of_straps 1 -pitch 12.0 -offset 2.5
 
 # M8 and M9 carry power alone, so they are wide. M8 gives each rail a strap every 10 um, which feeds M7 every 10 um
 # along its length. M9 gives each rail a band every 50 um, and the bumps stand on those. The kit allows no M9 wider
