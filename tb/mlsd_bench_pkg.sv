@@ -1279,6 +1279,9 @@ package mlsd_bench_pkg;
       release_edge = cyc + 1;
     endtask
 
+    // Set by a caller whose reset outlasted the APB side's reaction, so a level request waits at the release
+    bit reload_waiting = 1'b0;
+
     // Blocks in flight are dropped, blocks until the reload are discarded as zeros, then the programmed levels apply
     task core_reset_settle(input int r_edge, input int release_edge, input int post_cfg, input string what);
       int ready_cyc;
@@ -1306,7 +1309,14 @@ package mlsd_bench_pkg;
           fail($sformatf("%s: the block sampled at edge %0d is output, but core_rst_n rose only before edge %0d", what, first_n, release_edge));
         if (first_n > ready_cyc + 1)
           fail($sformatf("%s: CORE_READY read high at edge %0d, but the first block accepted was sampled at edge %0d", what, ready_cyc, first_n));
+
+        // The core leaves reset at the second edge after core_rst_n rises and loads the waiting request at the next one,
+        // so the block presented at the edge after that is accepted
+        if (reload_waiting && first_n > release_edge + 3)
+          fail($sformatf("%s: a level request waited through the reset, but the first block accepted was sampled at edge %0d, edge %0d after core_rst_n rose (at most 4)",
+                         what, first_n, first_n - release_edge + 1));
       end
+      reload_waiting = 1'b0;
       for (int n = r_edge - latency + 1; n < first_n; n++) out_expect[r(n)] = 1'b0;
       for (int n = r_edge; n < first_n; n++) zero_block[r(n)] = 1'b1;
       for (int c = r_edge; c <= release_edge + 3; c++) lost_count[r(c)] = 1'b1;
@@ -1730,6 +1740,7 @@ package mlsd_bench_pkg;
         pins.core_rst_n = 1'b1;
         release_edge = cyc + 1;
         status_read(apb_dummy);
+        reload_waiting = 1'b1;
         core_reset_settle(r_edge, release_edge, cur_level_cfg, "core_reset long");
         wait_status(0, 1'b0, 60, "core_reset long: LEVEL_BUSY", busy);
         wait_core(latency + 12);
@@ -2080,6 +2091,17 @@ package mlsd_bench_pkg;
       bypass_settle("registers CTRL bit 0 clear");
       check_rw_registers("registers CTRL bit 0 clear");
 
+      // Writes to CTRL and SNAPSHOT start no level transfer
+      bypass_write(1'b0);
+      status_read(status);
+      if (status[0] !== 1'b0) fail("LEVEL_BUSY high right after a CTRL write");
+      snapshot_request();
+      status_read(status);
+      if (status[0] !== 1'b0) fail("LEVEL_BUSY high right after a SNAPSHOT write");
+      snapshot_settle("registers SNAPSHOT write");
+      status_read(status);
+      if (status[0] !== 1'b0) fail("LEVEL_BUSY high after a snapshot");
+
       // Read-only registers: PSLVERR on writes, nothing changes
       expect_error(1'b1, A_ID, "write to ID");
       expect_error(1'b1, A_CONFIG, "write to CONFIG");
@@ -2190,6 +2212,83 @@ package mlsd_bench_pkg;
       end
       run_cycles(200);
       snapshot("registers final");
+      snapshot_edges();
+    endtask
+
+    // An APB access that completes exactly `edges` pclk edges after the last one did, called right after it
+    task access_after(input int edges, input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                      output logic [31:0] rdata);
+      realtime last;
+      logic error;
+      last = apb_done_time;
+      repeat (edges - 4) @(posedge pins.pclk);
+      apb_access(write, address, wdata, rdata, error);
+      if (error !== 1'b0) fail($sformatf("access to %h gave pslverr %b", address, error));
+      if (edges < 4 || $rtoi((apb_done_time - last) / 10.0 + 0.5) != edges)
+        fail($sformatf("internal: access to %h completed %0.1f ns after the last one, wanted %0d pclk cycles", address, apb_done_time - last, edges));
+    endtask
+
+    // A second SNAPSHOT write at each pclk edge around the end of a snapshot. A write that meets SNAP_BUSY high is
+    // merged, and one that meets it low starts a snapshot of its own. Valid all-zero blocks give every tile a count
+    // on every edge, so a merged and a separate snapshot read differently.
+    task snapshot_edges();
+      int busy_last;
+      int idle_first;
+      logic [31:0] data;
+
+      traffic = T_BAND;
+      band_low = 0;
+      band_high = 0;
+      valid_mode = V_PERCENT;
+      valid_pct = 100;
+      run_cycles(100);
+      snapshot("snapshot edges baseline");
+
+      // Where SNAP_BUSY falls, as a write completing o edges after the SNAPSHOT write would meet it
+      busy_last = 0;
+      idle_first = NEVER;
+      for (int o = 3; o <= 9; o++)
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+          run_cycles(int'($urandom_range(80, 30)));
+          snapshot_request();
+          access_after(o + 1, 1'b0, A_STATUS, 32'h0, data);
+          if (data[1] === 1'b1 && o > busy_last) busy_last = o;
+          if (data[1] === 1'b0 && o < idle_first) idle_first = o;
+          snapshot_settle($sformatf("snapshot edges, STATUS %0d edges after", o));
+        end
+      note($sformatf("snapshot edges: SNAP_BUSY last read high %0d and first read low %0d pclk edges after the SNAPSHOT write", busy_last, idle_first));
+      if (busy_last < 3 || idle_first == NEVER || idle_first <= 3) begin
+        fail("snapshot edges: SNAP_BUSY did not read high and then low after a SNAPSHOT write");
+        return;
+      end
+
+      // Second write at each edge from two before the fall to two after it
+      for (int k = idle_first - 2; k <= busy_last + 2; k++) begin
+        int first_lo;
+        string what;
+        if (k < 4) continue;
+        what = $sformatf("snapshot edges, second write %0d edges after", k);
+        run_cycles(600);
+        snapshot_request();
+        first_lo = snap_lo;
+        access_after(k, 1'b1, A_SNAPSHOT, 32'h1, data);
+        if (k < idle_first) begin
+          note({what, ": merged"});
+        end else if (k > busy_last) begin
+          note({what, ": a snapshot of its own"});
+          base_edges.delete();
+          lost_lo.push_back(first_lo - 1);
+          lost_hi.push_back(apb_lo_cyc);
+          snap_lo = apb_lo_cyc;
+        end else begin
+          note({what, ": merged or separate"});
+          lost_lo.push_back(first_lo - 1);
+          lost_hi.push_back(apb_lo_cyc);
+        end
+        snapshot_settle(what);
+      end
+      traffic = T_IDLE;
+      wait_core(latency + 4);
     endtask
 
     // 8. Valid gaps, extreme samples and levels, ties, wrap-around and the margin threshold
@@ -2273,6 +2372,17 @@ package mlsd_bench_pkg;
       idle_levels(16, 8, 0, "tie levels");
       traffic = T_UNIFORM;
       run_cycles(200);
+
+      // SCALE 3 and a strong tap give levels of -2 to 2 with two equal levels in a row, and samples of -1 to 1
+      // then order the four candidates of a state in every way the compares can see, ties included
+      idle_levels(int'($urandom_range(31, 25)), 3, 0, "scale 3 levels");
+      traffic = T_BAND;
+      band_low = 0;
+      band_high = 1;
+      valid_mode = V_PERCENT;
+      valid_pct = 100;
+      run_cycles(400);
+      valid_mode = V_BURSTS;
       traffic = T_IDLE;
       wait_core(latency + 4);
       snapshot("extreme levels");
@@ -2498,6 +2608,128 @@ package mlsd_bench_pkg;
       snapshot("clean block after the refill");
     endtask
 
+    // 11. Test mode with scan_en low, in which the pin resets act on the registers of their domain directly
+
+    task set_test_mode(input bit on);
+      @(negedge pins.core_clk);
+      #0.1;
+      pins.scan_en = 1'b0;
+      pins.scan_mode = on;
+    endtask
+
+    task test_test_mode();
+      int assert_cyc;
+      int release_cyc;
+      int r_edge;
+      int release_edge;
+      int sensitive;
+      logic [31:0] status;
+
+      set_channel(20, 96, 4);
+      program_levels(20, 96, 9, "test_mode setup");
+      traffic = T_ISI;
+      valid_mode = V_PERCENT;
+      valid_pct = 100;
+      run_cycles(200);
+      snapshot("test_mode baseline");
+
+      // Entering test mode in mid-traffic, with both resets high, changes nothing
+      set_test_mode(1'b1);
+      run_cycles(200);
+      snapshot("test_mode traffic");
+
+      // presetn in test mode and in bypass: reset values, COUNT zero, bypass left and the reset levels in mid-traffic
+      bypass_write(1'b1);
+      bypass_settle("test_mode bypass on");
+      run_cycles(100);
+      apb_reset_pulse(4, assert_cyc, release_cyc);
+      apb_reset_effects(assert_cyc, release_cyc);
+      apb_reset_settle("test_mode presetn");
+      expect_reset_registers("test_mode presetn");
+      run_cycles(200);
+      snapshot("test_mode after presetn");
+
+      // core_rst_n in test mode, at its minimum length: the core reloads the programmed levels
+      program_levels(20, 96, 9, "test_mode levels");
+      run_cycles(150);
+      core_reset_pulse(4, r_edge, release_edge);
+      status_read(apb_dummy);
+      core_reset_settle(r_edge, release_edge, cur_level_cfg, "test_mode core_rst_n");
+      run_cycles(200);
+      sensitive = level_sensitivity(release_edge, cyc - latency - 2, reset_cfg);
+      note($sformatf("test_mode: %0d blocks after the reload would differ on the reset levels", sensitive));
+      if (sensitive == 0) fail("test_mode: traffic does not tell the programmed levels from the reset levels");
+
+      // A long core_rst_n in test mode, with a level request waiting at the release
+      @(negedge pins.core_clk);
+      #0.05;
+      pins.core_rst_n = 1'b0;
+      r_edge = cyc + 1;
+      reset_open = 1'b1;
+      open_hold(r_edge);
+      repeat (12) @(posedge pins.pclk);
+      status_read(status);
+      if (status[2] !== 1'b0 || status[0] !== 1'b1)
+        fail($sformatf("test_mode: STATUS reads %h in a long core reset, CORE_READY must be low and LEVEL_BUSY high", status));
+      @(negedge pins.core_clk);
+      #0.05;
+      force_valid_at = cyc + 1;
+      pins.core_rst_n = 1'b1;
+      release_edge = cyc + 1;
+      status_read(apb_dummy);
+      reload_waiting = 1'b1;
+      core_reset_settle(r_edge, release_edge, cur_level_cfg, "test_mode long core_rst_n");
+      run_cycles(150);
+
+      // Both resets together in test mode
+      @(negedge pins.core_clk);
+      #0.05;
+      pins.core_rst_n = 1'b0;
+      pins.presetn = 1'b0;
+      r_edge = cyc + 1;
+      assert_cyc = cyc;
+      reset_open = 1'b1;
+      open_hold(r_edge);
+      fork
+        begin
+          repeat (4) @(negedge pins.core_clk);
+          #0.05;
+          force_valid_at = cyc + 1;
+          pins.core_rst_n = 1'b1;
+          release_edge = cyc + 1;
+        end
+        begin
+          repeat (4) @(posedge pins.pclk);
+          #2;
+          pins.presetn = 1'b1;
+          release_cyc = cyc;
+        end
+      join
+      apb_reset_effects(assert_cyc, release_cyc);
+      apb_relaxed = 4;
+      status_read(apb_dummy);
+      apb_relaxed = 0;
+      core_reset_settle(r_edge, release_edge, reset_cfg, "test_mode both resets");
+      apb_reset_settle("test_mode both resets");
+      expect_reset_registers("test_mode both resets");
+      run_cycles(150);
+      snapshot("test_mode after both resets");
+
+      // Back in functional mode, each reset alone acts through its synchronizer again
+      set_test_mode(1'b0);
+      program_levels(20, 96, 9, "functional levels after test mode");
+      run_cycles(150);
+      core_reset_pulse(4, r_edge, release_edge);
+      status_read(apb_dummy);
+      core_reset_settle(r_edge, release_edge, cur_level_cfg, "core_rst_n after test mode");
+      run_cycles(150);
+      apb_reset_with_access("presetn after test mode", assert_cyc, release_cyc);
+      apb_reset_settle("presetn after test mode");
+      expect_reset_registers("presetn after test mode");
+      run_cycles(200);
+      snapshot("test_mode final");
+    endtask
+
     // Watchdog
 
     task watchdog();
@@ -2545,6 +2777,7 @@ package mlsd_bench_pkg;
         "gaps_extremes": test_gaps_extremes();
         "tail": test_tail();
         "margin_align": test_margin_align();
+        "test_mode": test_test_mode();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

@@ -17,6 +17,9 @@ module mlsd_tb;
   logic pwrite = 1'b0;
   logic [11:0] paddr = '0;
   logic [31:0] pwdata = '0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [78:0] scan_in = '0;
 
   initial forever begin
     @(pins.core_clk);
@@ -45,6 +48,13 @@ module mlsd_tb;
     pwdata = pins.pwdata;
   end
 
+  initial forever begin
+    @(pins.scan_en or pins.scan_mode or pins.scan_in);
+    scan_en = pins.scan_en;
+    scan_mode = pins.scan_mode;
+    scan_in = pins.scan_in;
+  end
+
   mlsd_top dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -62,9 +72,9 @@ module mlsd_tb;
     .prdata(pins.prdata),
     .pready(pins.pready),
     .pslverr(pins.pslverr),
-    .scan_en(1'b0),
-    .scan_mode(1'b0),
-    .scan_in(79'h0),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
     .scan_out(pins.scan_out)
   );
 
