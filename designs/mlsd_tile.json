@@ -44,7 +44,8 @@
       "+test=registers +seed=7",
       "+test=gaps_extremes +seed=8",
       "+test=tail +seed=9",
-      "+test=margin_align +seed=10"
+      "+test=margin_align +seed=10",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

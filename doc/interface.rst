@@ -113,6 +113,13 @@ Chains 0 to 71 run through the tiles (tile j holds chains 6j to 6j+5), chains
 72 to 77 through the core_clk registers of the top and chain 78 through the
 pclk registers. Every chain holds at most 500 flops and never mixes clocks.
 
+With scan_mode high and scan_en low the detector works as in functional use,
+except that each domain's registers take their reset straight from its pin (core_rst_n or presetn) rather than through the synchronizer, so a
+tester controls the reset in the same cycle. With scan_en high, the tile clock
+gates are held open whatever their enables, so the tiles' chains shift in
+bypass too. The two synchronizer flops of each reset have an asynchronous
+clear and stay off the chains.
+
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
 
@@ -403,7 +410,10 @@ once LEVEL_BUSY has fallen.
 
 STATUS reads LEVEL_BUSY high from a write to ALPHA, SCALE or MARGIN until the
 detector uses the new values, and SNAP_BUSY high from a SNAPSHOT request until
-COUNT holds its result. CORE_READY is high once the core has loaded its levels
+COUNT holds its result. LEVEL_BUSY is also high during a reset and while the
+core is not ready, and low otherwise, so writes to other registers never raise
+it. A SNAPSHOT write counts as made while SNAP_BUSY is high when SNAP_BUSY is
+high at the pclk edge that completes the write. CORE_READY is high once the core has loaded its levels
 after its last reset. BYPASS_ACTIVE is high while the assembler takes the
 slicer decisions. The last two are synchronized from the core and lag it by
 up to three pclk cycles.
@@ -469,7 +479,9 @@ whenever it is idle, even if none was written, so the transfer may start while
 the core is still in reset. Until that transfer has loaded the core, smp_valid is ignored and
 blocks are discarded (dec_valid stays low for them), so every decision after a
 core reset uses the programmed levels. The first block accepted is the one
-presented at the first core edge after the core has loaded. A core reset
+presented at the first core edge after the core has loaded. When the levels
+are already waiting as the reset ends, that is the fourth core edge after
+core_rst_n rises. A core reset
 during a level transfer makes the core load again when it leaves reset.
 
 A level request raised before presetn took effect is never loaded, because
