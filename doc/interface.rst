@@ -114,11 +114,12 @@ Chains 0 to 71 run through the tiles (tile j holds chains 6j to 6j+5), chains
 pclk registers. Every chain holds at most 500 flops and never mixes clocks.
 
 With scan_mode high and scan_en low the detector works as in functional use,
-except that each domain's registers take their reset straight from its pin (core_rst_n or presetn) rather than through the synchronizer, so a
-tester controls the reset in the same cycle. With scan_en high, the tile clock
-gates are held open whatever their enables, so the tiles' chains shift in
-bypass too. The two synchronizer flops of each reset have an asynchronous
-clear and stay off the chains.
+except that each domain's registers take their reset straight from its pin
+(core_rst_n or presetn) rather than through the synchronizer, so a tester
+controls the reset in the same cycle. With scan_en high, the tile clock gates
+are held open whatever their enables, so the tiles' chains shift in bypass
+too. The two synchronizer flops of each reset have an asynchronous clear and
+stay off the chains.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
