@@ -105,6 +105,21 @@ def break_chain(lines, flop_cell, pin, index):
     return lines[:start] + text.split("\n") + lines[end + 1:]
 
 
+def tie_pin(lines, instance, pin, value):
+    """One pin of the named instance is tied to a constant."""
+    found = [item for item in statements(lines) if item[3].lstrip("\\") == instance]
+    if len(found) != 1:
+        fail(f"the netlist has {len(found)} instances named {instance}")
+    start, end, _, name = found[0]
+    text = "\n".join(lines[start:end + 1])
+    connection = re.search(rf"\.{pin}\(([^()]*)\)", text)
+    if not connection:
+        fail(f"{name} has no {pin} connection")
+    text = text[:connection.start(1)] + f"1'b{value}" + text[connection.end(1):]
+    print(f"{name}: {pin} {connection.group(1)} -> 1'b{value}")
+    return lines[:start] + text.split("\n") + lines[end + 1:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
@@ -114,6 +129,7 @@ def main():
                         help="comma-separated output ports of MODULE that become wires")
     parser.add_argument("--swap-gate", nargs=3, metavar=("CELL", "REPLACEMENT", "INDEX"))
     parser.add_argument("--break-chain", nargs=3, metavar=("FLOP_CELL", "PIN", "INDEX"))
+    parser.add_argument("--tie-pin", nargs=3, metavar=("INSTANCE", "PIN", "VALUE"))
     arguments = parser.parse_args()
 
     lines = read(arguments.source)
@@ -128,6 +144,11 @@ def main():
     if arguments.break_chain:
         cell, pin, index = arguments.break_chain
         lines = break_chain(lines, cell, pin, int(index))
+    if arguments.tie_pin:
+        instance, pin, value = arguments.tie_pin
+        if value not in ("0", "1"):
+            fail(f"--tie-pin takes 0 or 1, not {value}")
+        lines = tie_pin(lines, instance, pin, value)
     write(arguments.copy, lines)
 
 

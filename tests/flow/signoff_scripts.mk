@@ -122,6 +122,15 @@ scan-shift-cases: scan-shift
 	if [ $$trace -ne 0 ] && [ $$shift -ne 0 ] && grep -q '^FAIL: chain' $$folder/compare.log; then \
 		echo "CASE $$case PASS: tracing and shifting both failed as expected"; \
 	else echo "CASE $$case FAIL: trace exit $$trace, shift exit $$shift, logs in $$folder"; exit 1; fi
+	@# A tile clock gate whose test enable is tied low leaves the chains whole, so tracing passes, but the gate closes
+	@# whenever the shifted bits load the bypass flops that drive its enable, and the tile's chains lose bits.
+	@case=tests/cases/scan/gate_test_enable_low.args; folder=$(SCAN_DIR)_gate; \
+	$(call scan_netlists,$$folder,$$(cat $$case)) || exit 1; \
+	$(call scan_trace,$$folder) || { echo "CASE $$case FAIL: tracing failed, log in $$folder"; exit 1; }; \
+	shift=0; ( $(call scan_run,$$folder,$$folder/expected.json) ) || shift=$$?; \
+	if [ $$shift -ne 0 ] && grep -q '^FAIL: chain' $$folder/compare.log; then \
+		echo "CASE $$case PASS: shifting failed as expected: $$(grep -m1 '^FAIL: chain' $$folder/compare.log)"; \
+	else echo "CASE $$case FAIL: shift exit $$shift, logs in $$folder"; exit 1; fi
 
 # flow gate
 # What each level's final stage reported (slack at SS and FF, its constraint warnings, the router's violations),
