@@ -1,0 +1,17 @@
+name,figure,value
+mlsd_tile,bench_cycles,4855
+mlsd_tile,bench_latency_cycles,13
+mlsd_tile,bench_symbols_per_cycle,48
+mlsd_tile,bench_warmup_depth,5
+mlsd_tile,cell_area_um2,3739.86
+mlsd_tile,core_area_um2,5543.53
+mlsd_tile,die_area_um2,5709.16
+mlsd_tile,excepted_endpoints,0
+mlsd_tile,exceptions,2
+mlsd_tile,hold_slack_ns,0.009788
+mlsd_tile,period_ns,0.9035
+mlsd_tile,power_mw,13.975
+mlsd_tile,setup_slack_ns,0.062129
+mlsd_tile,synth_cells,24065
+mlsd_tile,timed_endpoints,9674
+mlsd_tile,wire_length_um,135100
