@@ -104,6 +104,13 @@ $(TILE)/6_final_gds.md5: $(TILE)/6_final.def flow/lib/gds.py flow/lib/asap7.tcl 
 $(TILE)/6_final.gds: $(TILE)/6_final_gds.md5
 	$(call run_stage,$(TILE)/6_final_gds.log,$(GDS_RUN) flow/lib/gds.py -rd def_file=$(TILE)/6_final.def -rd gds_file=$@)
 
+# the routed tile's pictures for the documents, at a width that suits them
+.PHONY: tile-doc-picture
+tile-doc-picture: $(TILE)/6_final.def
+	@mkdir -p $(BUILD)/doc
+	PICTURE_DEF=$(TILE)/6_final.def PICTURE_PNG=$(BUILD)/doc/mlsd_tile.png PICTURE_WIDTH=800 $(PICTURE_RUN) flow/lib/picture.tcl
+	cp $(BUILD)/doc/mlsd_tile.png doc/images/mlsd_tile.png
+
 # picture of the routed tile
 $(TILE)/6_final_picture.md5: $(TILE)/6_final.def flow/lib/picture.tcl flow/lib/asap7.tcl FORCE
 	$(call content_stamp,$(PICTURE_RUN))

@@ -5,7 +5,8 @@ source flow/lib/asap7.tcl
 read_kit ss
 read_def $::env(PICTURE_DEF)
 
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
 set plain {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-save_image -width 1600 {*}$plain $::env(PICTURE_PNG)
-save_image -width 1600 {*}$plain -display_option {Instances/StdCells/Combinational false} \
+save_image -width $width {*}$plain $::env(PICTURE_PNG)
+save_image -width $width {*}$plain -display_option {Instances/StdCells/Combinational false} \
     [file rootname $::env(PICTURE_PNG)]_registers.png
