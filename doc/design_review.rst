@@ -68,7 +68,9 @@ Findings of the first review
        enables and the source select untimed.
      - minor
      - func leaves the bypass control live. Only the bypass mode holds it.
-     - top sign-off timing in func (gating checks at the tile clock gates)
+     - top sign-off timing in func, whose gating checks at the twelve tile
+       clock gates are met (the flow reads +162 ps at SS and +188 ps at FF),
+       in the run record "Whole sign-off of both levels"
    * - R8
      - Sparse top straps over the tiles drop about 105 mV against 18.9 mV for
        the whole 3%.
@@ -76,7 +78,9 @@ Findings of the first review
      - M6 straps at most 16 um and M7 at most 25 um apart over the tiles.
        The tile check is fed where the top's M6 straps cross its M5 straps,
        so the M5 run counts in the tile's 1%.
-     - sign-off ``ir`` at the tile (1%) and at the top (2%)
+     - sign-off ``ir`` at the tile (0.66%, limit 1%) and at the top with
+       each tile's own power (limit 2%), in the run record "Whole sign-off
+       of both levels"
    * - R9
      - Add-then-compare ACS needs about 904 ps with derate against 876.5 ps,
        and the merge with its threshold test in one cycle is 143 ps short.
@@ -90,7 +94,8 @@ Findings of the first review
      - none
      - The port budgets count from the mean clock arrival at the port
        registers, so insertion delay cancels.
-     - top sign-off ``sdc`` and ``clocks``
+     - top sign-off ``sdc`` and ``clocks`` (port skew 29 ps against 45 ps),
+       in the run record "Whole sign-off of both levels"
    * - R11
      - The hub to far-tile distance is about 280 um routed, and the decision
        hop from the merge columns of tiles 0 and 9 to the output register
@@ -99,7 +104,9 @@ Findings of the first review
      - Figures corrected and the decision hop budgeted. The input and output
        registers sit at the hub's west and east sides, and the spare latency
        cycle stays the fallback.
-     - top placed and routed timing, recorded in ``runs/``
+     - top routed timing on extracted wires: transport windows +154 ps and
+       levels +129 ps, decision hop +362 ps at SS, recorded in the run record
+       "Whole sign-off of both levels"
 
 Cases of the second review
 --------------------------
@@ -140,4 +147,6 @@ Cases of the second review
        symmetric about the tile's mid-height so that mirrored tiles match,
        and the tile's check is fed at exactly those crossings.
      - sign-off ``ir`` at the tile with those sources, and the floorplan
-       check of strap offsets at the top
+       check of strap offsets at the top. The top's drop analysis draws a
+       tile's current from the middle of its M5 straps, so VDD also has a
+       strap pair at mid-height (see the plan's Power section)
