@@ -15,3 +15,21 @@ mlsd_tile,setup_slack_ns,0.062129
 mlsd_tile,synth_cells,24065
 mlsd_tile,timed_endpoints,9674
 mlsd_tile,wire_length_um,135100
+mlsd_top,bench_cycles,4855
+mlsd_top,bench_latency_cycles,13
+mlsd_top,bench_symbols_per_cycle,48
+mlsd_top,bench_warmup_depth,5
+mlsd_top,cell_area_um2,2661.43
+mlsd_top,core_area_um2,111229
+mlsd_top,die_area_um2,112678
+mlsd_top,excepted_endpoints,3294
+mlsd_top,exceptions,27
+mlsd_top,hold_slack_ns,0.013968
+mlsd_top,latency_depth_adjusted_cycles,12
+mlsd_top,max_delays_ns,15.9035
+mlsd_top,period_ns,0.9035
+mlsd_top,power_mw,179.908
+mlsd_top,setup_slack_ns,0.096477
+mlsd_top,synth_cells,8529
+mlsd_top,timed_endpoints,22643
+mlsd_top,wire_length_um,435839
