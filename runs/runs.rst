@@ -101,7 +101,33 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 2,629
      - `top_first_route`_
 
+   * - whole sign-off
+     - tile
+     - whole run, PASS
+     - +62.1 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,740
+     - `whole_signoff`_
+   * - whole sign-off
+     - top
+     - whole run, PASS
+     - +96.5 (sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,661
+     - `whole_signoff`_
+
+The RTL was frozen at commit ``ed2d140``, after the reset selects were built
+from kit cells to close the top's reset crossing. Both whole runs above are on
+that RTL, and ``signoff.csv`` holds their recorded figures.
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _tile_first_route: tile_first_route.rst
 .. _tile_first_signoff: tile_first_signoff.rst
 .. _top_first_route: top_first_route.rst
+.. _whole_signoff: whole_signoff.rst
