@@ -107,3 +107,11 @@ Unchecked here: flat timing and the scan shift are the project's scripts
 (``make signoff-scripts``), which passed on the same layouts with +55.5 ps
 of setup at SS and +9.7 ps of hold at FF across the hierarchy. The thinnest
 margin is that hold inside the tile, +9.7 ps flat.
+
+``make signoff`` was then run on a clean clone of commit ``a352d85`` with
+``SIGNOFF_JOBS=12``. It rebuilt both levels from the sources to the same
+bytes (the tile's and the top's GDS and the top's DEF had the hashes of the
+layouts above), ended in SIGNOFF PASS at both levels with the record compared
+against ``signoff.csv`` (18 of 18 figures within 2%), and every one of the
+project's scripts passed. It took 42 minutes. ``.ci/run`` on a clean clone
+with an empty HOME passed in 14 minutes 42 seconds.
