@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# the outline at RTL freeze: 93.15 x 61.29 um, sized for 68% utilization after routing
+[[goal]]
+figure = "die_area_um2"
+max = 5720

@@ -60,3 +60,9 @@ min = 48
 figure = "latency_depth_adjusted_cycles"
 value = "bench_latency_cycles - max(0, bench_warmup_depth - 4)"
 max = 13
+
+# the L's bounding box at RTL freeze: 311.9 x 361.3 um, twelve tiles at 68% utilization with channels of 10 um
+# (at most 12 um) and 6 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 112900
