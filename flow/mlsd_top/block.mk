@@ -96,17 +96,19 @@ $(TOP)/6_final.png: $(TOP)/6_final_picture.md5
 	$(call run_stage,$(TOP)/6_final_picture.log,PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/mlsd_top/final_picture.tcl)
 
 # hand-off views: the abstract with the SS timing model in one session, the FF model in another, each from
-# constraints without the driving cells; the netlist, parasitics and constraints of the final database
+# constraints without the driving cells; the netlist, parasitics and constraints of the final database. The abstract
+# is then fitted to the L, so the notch stays free.
 TOP_VIEWS := $(TOP)/views
 TOP_VIEW_FILES := $(TOP_VIEWS)/mlsd_top.lef $(TOP_VIEWS)/mlsd_top_ss.lib $(TOP_VIEWS)/mlsd_top_ff.lib \
 	$(TOP_VIEWS)/mlsd_top.v $(TOP_VIEWS)/mlsd_top.spef $(TOP_VIEWS)/mlsd_top.sdc $(TOP_VIEWS)/mlsd_top.gds
 
-$(TOP)/views_%.md5: $(TOP)/6_final.odb $(TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) flow/mlsd_top/views.tcl FORCE
+$(TOP)/views_%.md5: $(TOP)/6_final.odb $(TILE_VIEWS) $(TOP_SETUP) $(TOP_SDC) flow/mlsd_top/views.tcl flow/mlsd_top/lef_outline.py FORCE
 	$(call content_stamp,$(PNR_RUN))
 
 $(TOP_VIEWS)/mlsd_top.lef $(TOP_VIEWS)/mlsd_top_ss.lib $(TOP_VIEWS)/mlsd_top.spef &: $(TOP)/views_ss.md5
 	@mkdir -p $(TOP_VIEWS)
 	$(call run_stage,$(TOP)/views_ss.log,$(TOP_ENV) VIEW_CORNER=ss $(PNR_RUN) flow/mlsd_top/views.tcl)
+	python3 flow/mlsd_top/lef_outline.py $(TOP_VIEWS)/mlsd_top.lef $(TOP)/6_final.def
 
 $(TOP_VIEWS)/mlsd_top_ff.lib: $(TOP)/views_ff.md5
 	@mkdir -p $(TOP_VIEWS)
