@@ -149,7 +149,8 @@ set heaviest ""
 set most -1
 set table [open $out_dir/slots.txt w]
 puts $table "slot orientation m6_wire_um m7_wire_um m6_strap_um m7_strap_um total_um shapes"
-dict for {name slot} $slots {
+foreach name [lsort -dictionary [dict keys $slots]] {
+    set slot [dict get $slots $name]
     set total 0
     set fields {}
     foreach kind {wire strap} {
