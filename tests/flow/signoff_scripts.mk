@@ -53,29 +53,46 @@ equiv-case-tile equiv-case-top: equiv-case-%:
 
 # flat timing
 # The top's final netlist with the tile's in each of the twelve places, every level's parasitics (the tile's under
-# each instance), the top's functional constraints, SS setup and FF hold.
+# each instance), and the top's constraints of each mode, SS setup and FF hold. Each mode and corner is a session
+# of its own, and they run one after another.
 FLAT_DIR := $(VERIFY)/flat_timing
+FLAT_MODES := func bypass shift
 FLAT_INPUTS = FLAT_THREADS=$(CHECK_THREADS) FLAT_TILE_NETLIST=$(TILE)/6_final.v FLAT_TILE_SPEF=$(TILE)/6_final.spef \
 	FLAT_TOP_NETLIST=$(TOP)/6_final.v FLAT_TOP_SPEF=$(TOP)/6_final.spef
+
+# $(call flat_session,MODE,CORNER,SDC,FOLDER)
+flat_session = mkdir -p $(4) && env $(FLAT_INPUTS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_DIR=$(4) \
+	$(TIMING_RUN) tests/flow/flat_timing.tcl > $(4)/run.log 2>&1
 
 .PHONY: flat-timing flat-timing-cases
 
 flat-timing:
-	@mkdir -p $(FLAT_DIR)
-	@status=0; env $(FLAT_INPUTS) FLAT_SDC=constraints/mlsd_top/func.sdc FLAT_DIR=$(FLAT_DIR) \
-		$(TIMING_RUN) tests/flow/flat_timing.tcl > $(FLAT_DIR)/run.log 2>&1 || status=$$?; \
-	grep -E '^(FAIL|no parasitics|all|inside_tiles|into_tiles|out_of_tiles|port registers|hub registers|  u_tile)' $(FLAT_DIR)/run.log; \
-	if [ $$status -eq 0 ] && grep -q '^FLAT PASS' $(FLAT_DIR)/run.log; then echo "FLAT PASS: log in $(FLAT_DIR)/run.log"; \
-	else tail -n 5 $(FLAT_DIR)/run.log; echo "FLAT FAIL: exit $$status, log in $(FLAT_DIR)/run.log"; exit 1; fi
+	@failed=; for mode in $(FLAT_MODES); do for corner in ss ff; do \
+		folder=$(FLAT_DIR)/$$mode/$$corner; start=$$(date +%s); status=0; \
+		$(call flat_session,$$mode,$$corner,constraints/mlsd_top/$$mode.sdc,$$folder) || status=$$?; \
+		grep -E "^($$mode $$corner:|FAIL|no parasitics|  (un)?clocked)" $$folder/run.log; \
+		if [ $$status -eq 0 ] && grep -q '^FLAT PASS' $$folder/run.log; then \
+			echo "$$mode $$corner: passed in $$(( $$(date +%s) - start )) s"; \
+		else tail -n 5 $$folder/run.log; failed="$$failed $$mode/$$corner"; fi; \
+	done; done; \
+	if [ -z "$$failed" ]; then echo "FLAT PASS: logs in $(FLAT_DIR)"; \
+	else echo "FLAT FAIL:$$failed, logs in $(FLAT_DIR)"; exit 1; fi
 
-# The bad constraints bind one path inside a tile below its delay, which must fail setup there.
+# $(call flat_case,SDC,MODE,CORNER,PATTERN): bad constraints, which must fail the session with a line that matches
+flat_case = folder=$(FLAT_DIR)_case/$(basename $(notdir $(1)))/$(3); status=0; \
+	$(call flat_session,$(2),$(3),$(1),$$folder) || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -E '^FAIL: $(2) $(3): $(4)' $$folder/run.log; then \
+		echo "CASE $(1) at $(3) PASS: the check failed as expected: $$(grep -m1 -E '^FAIL: $(2) $(3): $(4)' $$folder/run.log)"; \
+	else echo "CASE $(1) at $(3) FAIL: exit $$status, log in $$folder/run.log"; exit 1; fi
+
+# One path inside a tile bound below its delay must fail setup there. In bypass, one tile's clock left running and
+# one hub register without a clock must each show in the unclocked registers. In shift, a chain path into a tile
+# bound below its delay must fail setup, and one out of a tile bound above its delay must fail hold.
 flat-timing-cases:
-	@case=tests/cases/flat_timing/tile_path_budget.sdc; mkdir -p $(FLAT_DIR)_case; status=0; \
-	env $(FLAT_INPUTS) FLAT_SDC=$$case FLAT_DIR=$(FLAT_DIR)_case \
-		$(TIMING_RUN) tests/flow/flat_timing.tcl > $(FLAT_DIR)_case/run.log 2>&1 || status=$$?; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL: inside_tiles: setup slack -' $(FLAT_DIR)_case/run.log; then \
-		echo "CASE $$case PASS: the check failed as expected: $$(grep -m1 '^FAIL: inside_tiles' $(FLAT_DIR)_case/run.log)"; \
-	else echo "CASE $$case FAIL: exit $$status, log in $(FLAT_DIR)_case/run.log"; exit 1; fi
+	@$(call flat_case,tests/cases/flat_timing/tile_path_budget.sdc,func,ss,inside_tiles: setup slack -)
+	@$(call flat_case,tests/cases/flat_timing/bypass_tile_clock_running.sdc,bypass,ss,[1-9][0-9]* registers clocked .* [1-9][0-9]* unclocked)
+	@$(call flat_case,tests/cases/flat_timing/shift_chain_budget.sdc,shift,ss,chain_into_tiles: setup slack -)
+	@$(call flat_case,tests/cases/flat_timing/shift_chain_budget.sdc,shift,ff,chain_out_of_tiles: hold slack -)
 
 # scan shift
 # Every chain of the top with the tiles in place, shifted at 5 ns with scan_en and scan_mode high. The length and
