@@ -160,10 +160,14 @@ clean-tile:
 # mlsd_top
 -include flow/mlsd_top/block.mk
 
+# hand-off views of both levels, and the check of the top's timing models against its layout
+include handoff.mk
+
 # project checks: layout targets, reset check, depth check, equivalence, scan shift, flat timing, flow gate
 include tests/flow/checks.mk
 include tests/depth/depth.mk
 include tests/flow/signoff_scripts.mk
+include tests/flow/tile_under_top.mk
 
 # model
 .PHONY: model-check
@@ -177,19 +181,30 @@ unit-tests:
 	bash tests/top/run.sh 5 1
 
 # continuous integration
-# Function first, because it needs only the sources, then the flow of both levels through routing and the checks of
-# what it built. Sign-off's early run judges each level's constraints and taps on its placed database.
+# The RTL is frozen, so CI judges function at both levels: each level's bench, coverage and mutants (the tile's
+# draw is its own), then the flow of both levels through routing and the checks of what it built. The two function
+# runs and the layouts need nothing of each other, so they run side by side. Sign-off's early run judges each
+# level's constraints and taps on its placed database.
 SIGNOFF_RUN := signoff run
 SIGNOFF_JOBS := 8
+CI_JOBS := 4
 
-.PHONY: ci ci-function ci-early signoff
-ci: ci-function
-	$(MAKE) tile top
+.PHONY: ci ci-function ci-function-top ci-function-tile ci-layouts ci-early signoff
+ci: model-check
+	$(MAKE) -j 3 ci-function-top ci-function-tile ci-layouts
 	$(MAKE) ci-early ci-flow-checks checks depth-check
 
 ci-function: model-check
-	$(SIGNOFF_RUN) signoff/mlsd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_top.function
-	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --only lock,design --out $(BUILD)/signoff/mlsd_tile.function
+	$(MAKE) -j 2 ci-function-top ci-function-tile
+
+ci-function-top:
+	$(SIGNOFF_RUN) signoff/mlsd_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/mlsd_top.function
+
+ci-function-tile:
+	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/mlsd_tile.function
+
+ci-layouts:
+	$(MAKE) tile top
 
 ci-early:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --early $(TILE)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_tile.early
@@ -201,4 +216,4 @@ signoff:
 	$(MAKE) tile top
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_RUN) signoff/mlsd_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) checks depth-check unit-tests signoff-scripts
+	$(MAKE) checks depth-check unit-tests signoff-scripts tile-under-top model-check-handoff
