@@ -37,13 +37,14 @@ grid of three columns and five rows, with the hub next to the notch's inner
 corner (Arve-MLSD plan, section Floorplan). The chip sees none of this except
 through the pin order below.
 
-Note that the LEF abstract (``lef/mlsd_top.lef``) does not carry the L. Its
-SIZE is the bounding rectangle, and its obstructions cover that whole
-rectangle on every layer from the wells through M9 and Pad, the notch
-included. The DEF and the GDS have the true outline. Before the CDR and the
-divider go into the notch, the chip's copy of the abstract must be given the L
-as its outline and have its obstructions cut back to it. Otherwise the placer
-keeps out of the notch and the router cannot reach core_clk and core_rst_n.
+The LEF abstract (``lef/mlsd_top.lef``) blocks every layer from the wells to
+M9 over the L only, so the notch is free for routing on every layer, and it
+leaves Pad free for the chip's bumps. Its SIZE is still the bounding
+rectangle, because the kit's technology LEF defines no OVERLAP layer to
+describe an L. A placer that takes SIZE as the block's footprint keeps
+standard cells out of the notch, so the CDR and the divider must go in as
+fixed instances, or into rows that the chip's floorplan adds in the notch.
+The DEF and the GDS have the true outline.
 
 Pins
 ----
@@ -271,6 +272,46 @@ models is referenced to the clock pin, so it includes the tree. In the SS
 model, for example, dec_data[0] switches 605 ps after a core_clk edge at the
 pin (at the smallest load), and smp_data[167] must hold for 255 ps after it.
 
+The models and the hand-off constraints differ from sign-off's reading in
+three ways that the chip's timing must allow for. The hand-off SDC files count
+each port budget from a reference register inside the block, so they apply
+around the netlist, not around a model. Around a model the budgets count from
+that register's clock arrival, late where it launches and early where it
+captures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Clock
+     - Corner
+     - Early arrival (ps)
+     - Late arrival (ps)
+   * - core_clk
+     - SS
+     - 358.2
+     - 414.9
+   * - core_clk
+     - FF
+     - 225.2
+     - 258.6
+   * - pclk
+     - SS
+     - 145.1
+     - 171.5
+   * - pclk
+     - FF
+     - 94.4
+     - 110.4
+
+The models' setup and hold arcs include the 5% OCV derate, but their
+clock-to-output arcs do not, so the chip applies the derate around the model
+as the hand-off SDC does. A model also cannot credit the clock path that a
+port register shares with the reference register, so the decision outputs
+read up to 45 ps worse around the model than in sign-off. These figures come
+from the timing model check (``make model-check-handoff``) on the layouts of
+the run record "Whole sign-off of both levels".
+
 Sign-off timed every input with a driving cell and every output with a load,
 as the table under Port budgets gives, and the clocks and resets with a
 BUFx2. The models are written from constraints without the driving cells, because a model counts an input's driving cell into every
@@ -422,9 +463,11 @@ Not checked at the block level
      - Sign-off has no crosstalk analysis.
    * - Separate RC corners
      - One set of RC rules serves the slow and the fast corner.
-   * - Flat timing beyond func
-     - The project's flat timing covers func only, and its tile parasitics
-       leave out the top's wires over the tiles.
+   * - The top's wires in the tile's parasitics
+     - The tile is extracted alone. A separate run put the top's M6 and M7
+       wires and straps over the most crossed slot into the tile and lost
+       2.2 ps of setup and no hold (run record "Tile under the top's M6 and
+       M7 wires"). Sign-off's figures do not include them.
    * - Capture with scan_mode high, and test patterns
      - The specification's modes are func, bypass and shift, and the flow
        generates no patterns.
@@ -432,9 +475,10 @@ Not checked at the block level
      - Equivalence holds scan_en at 0. The scan shift simulation covers the
        chains instead.
    * - Hand-off views against the layout
-     - The top's LEF and Liberty are written from the signed-off database,
-       and no sign-off check compares them with it. The LEF does not carry
-       the L (see Outline and notch).
+     - The top's SS and FF models are timed in a wrapper and compared with
+       the routed top at every port group, within 0.5 ps
+       (``make model-check-handoff``). The tile's models are checked only for
+       their corner, and no check compares the LEF with the layout.
 
 The notes on DRC windows, LVS, glitch power, RC corners and equivalence are
 those of the tile's sign-off report in ``build/signoff/mlsd_tile``, on the same layout.
@@ -468,10 +512,12 @@ Hand-off
      - extracted parasitics of each level at SS and FF
    * - ``sdc/mlsd_top_{func,bypass,shift}.sdc``
      - the top's constraints of each mode, written out whole with the port
-       budgets resolved, so they read without the sign-off command
+       budgets resolved to their reference registers, so they read without
+       the sign-off command, around the top's netlist
    * - ``slices/slices.tcl``, ``slices/placement.rpt``
-     - the tile's bit-slice placement script and its report of where each
-       path-metric and survivor flop stands
+     - the tile's bit-slice placement script, which runs on the tile's
+       floorplan database, and its report of where each path-metric and
+       survivor flop stands on the routed tile
    * - ``MANIFEST``
      - the commit that the views come from and the SHA-256 of every file
 
