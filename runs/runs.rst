@@ -121,9 +121,49 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 0
      - 2,661
      - `whole_signoff`_
+   * - outline goals
+     - tile
+     - whole run, PASS
+     - +62.1 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,740
+     - `closure_at_freeze`_
+   * - outline goals
+     - top
+     - whole run, PASS
+     - +96.5 (sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,661
+     - `closure_at_freeze`_
+   * - flat, func, bypass, shift
+     - both
+     - timing script, PASS
+     - +55.5 (script)
+     - 0
+     - +9.7
+     - n/a
+     - n/a
+     - n/a
+     - `closure_at_freeze`_
+   * - tile under top wires
+     - tile
+     - timing script, PASS
+     - +53.3 (script)
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - n/a
+     - `tile_under_top_wires`_
 
 The RTL was frozen at commit ``ed2d140``, after the reset selects were built
-from kit cells to close the top's reset crossing. Both whole runs above are on
+from kit cells to close the top's reset crossing. The whole runs above are on
 that RTL, and ``signoff.csv`` holds their recorded figures.
 
 .. _trial_synthesis: trial_synthesis.rst
@@ -131,3 +171,5 @@ that RTL, and ``signoff.csv`` holds their recorded figures.
 .. _tile_first_signoff: tile_first_signoff.rst
 .. _top_first_route: top_first_route.rst
 .. _whole_signoff: whole_signoff.rst
+.. _closure_at_freeze: closure_at_freeze.rst
+.. _tile_under_top_wires: tile_under_top_wires.rst
