@@ -1223,6 +1223,163 @@ package mlsd_bench_pkg;
         fail($sformatf("%s: STATUS.BYPASS_ACTIVE reads %b %0d core cycles after the output switched at edge %0d", what, status[3], apb_hi_cyc - switch_edge, switch_edge));
     endtask
 
+    // Tile clocks
+
+    // We check every tile clock pin at every core edge against a copy of the bypass control that the bench builds
+    // from the pins alone (the edge that completes a CTRL write, presetn, core_rst_n and scan_mode, each through the
+    // two-flop synchronizer that the interface gives it). Nothing inside the detector feeds the copy, so a wrong
+    // clock-gate enable cannot move the window that it is judged by.
+    // A pin that changes exactly on a clock edge may be taken at that edge or the next. Copy 0 takes it at once and
+    // copy 1 an edge later, and an edge where the two disagree is not judged.
+    bit clock_watch_on = 1'b0;
+    logic [11:0] tile_rose = '0;
+    logic [11:0] tile_clk_last = '0;
+    int stopped_edges = 0;
+    int running_edges = 0;
+    int clock_faults = 0;
+    int bypass_edge = 0;
+
+    realtime presetn_time = -1.0;
+    bit presetn_before = 1'b0;
+    realtime scan_mode_time = -1.0;
+    bit scan_mode_before = 1'b0;
+
+    bit apb_sync_first[2] = '{1'b0, 1'b0};
+    bit apb_sync_second[2] = '{1'b0, 1'b0};
+    bit ctrl_before[2] = '{1'b0, 1'b0};
+    bit ctrl_now[2] = '{1'b0, 1'b0};
+    realtime ctrl_time[2] = '{-1.0, -1.0};
+
+    bit core_sync_first = 1'b0;
+    bit core_sync_second = 1'b0;
+    bit bypass_first[2] = '{1'b0, 1'b0};
+    bit bypass_second[2] = '{1'b0, 1'b0};
+    bit bypass_held[2] = '{1'b0, 1'b0};
+
+    task pin_change_times();
+      fork
+        forever begin
+          @(pins.presetn);
+          presetn_before = !pins.presetn;
+          presetn_time = $realtime;
+        end
+        forever begin
+          @(pins.scan_mode);
+          scan_mode_before = !pins.scan_mode;
+          scan_mode_time = $realtime;
+        end
+      join
+    endtask
+
+    // Value of a pin as copy v takes it at a clock edge
+    function bit seen_at(realtime edge_time, int v, realtime changed, bit old_value, bit new_value);
+      if (changed > edge_time) return old_value;
+      if (changed == edge_time) return v == 0 ? new_value : old_value;
+      return new_value;
+    endfunction
+
+    // CTRL.BYPASS changes at the pclk edge that completes the write, and presetn clears it
+    task bypass_register_copy();
+      forever begin
+        realtime edge_time;
+        bit ctrl_write;
+        bit write_value;
+        @(posedge pins.pclk);
+        edge_time = $realtime;
+        ctrl_write = pins.psel && pins.penable && pins.pwrite && pins.pready === 1'b1 && pins.pslverr === 1'b0 &&
+                     pins.paddr[11:2] == 10'd2;
+        write_value = pins.pwdata[0];
+        #0.1;
+        for (int v = 0; v < 2; v++) begin
+          bit reset_pin;
+          bit in_reset;
+          bit next;
+          reset_pin = seen_at(edge_time, v, presetn_time, presetn_before, pins.presetn);
+          if (!reset_pin) begin
+            apb_sync_first[v] = 1'b0;
+            apb_sync_second[v] = 1'b0;
+          end
+          in_reset = seen_at(edge_time, v, scan_mode_time, scan_mode_before, pins.scan_mode) ? !reset_pin : !apb_sync_second[v];
+          next = in_reset ? 1'b0 : ctrl_write ? write_value : ctrl_now[v];
+          if (reset_pin) begin
+            apb_sync_second[v] = apb_sync_first[v];
+            apb_sync_first[v] = 1'b1;
+          end
+          if (next != ctrl_now[v]) begin
+            ctrl_before[v] = ctrl_now[v];
+            ctrl_now[v] = next;
+            ctrl_time[v] = edge_time;
+          end
+        end
+      end
+    endtask
+
+    task tile_clock_edges();
+      forever begin
+        @(pins.tile_clk);
+        tile_rose = tile_rose | (pins.tile_clk & ~tile_clk_last);
+        tile_clk_last = pins.tile_clk;
+      end
+    endtask
+
+    // Entering, the tiles take edge b+1 and none after it. Leaving, they restart at edge b+1. A core reset clears
+    // the control, so the tiles run from the edge after the first reset edge. With BYPASS still set, the edge at
+    // which the core leaves reset then acts as edge b of an entry.
+    task tile_clock_watch();
+      forever begin
+        realtime edge_time;
+        bit reset_pin;
+        bit test_mode;
+        bit shift;
+        bit in_reset;
+        bit running[2];
+        logic [11:0] rose;
+        @(posedge pins.core_clk);
+        edge_time = $realtime;
+        reset_pin = pins.core_rst_n;
+        test_mode = pins.scan_mode;
+        shift = pins.scan_en;
+        #0.2;
+        rose = tile_rose;
+        tile_rose = '0;
+        if (!reset_pin) begin
+          core_sync_first = 1'b0;
+          core_sync_second = 1'b0;
+        end
+        in_reset = test_mode ? !reset_pin : !core_sync_second;
+        for (int v = 0; v < 2; v++) begin
+          bit sampled;
+          running[v] = shift || !(bypass_second[v] && bypass_held[v]);
+          sampled = seen_at(edge_time, v, ctrl_time[v], ctrl_before[v], ctrl_now[v]);
+          if (v == 0 && bypass_first[v] != bypass_second[v]) bypass_edge = cyc;
+          bypass_held[v] = in_reset ? 1'b0 : bypass_second[v];
+          bypass_second[v] = bypass_first[v];
+          bypass_first[v] = sampled;
+        end
+        if (reset_pin) begin
+          core_sync_second = core_sync_first;
+          core_sync_first = 1'b1;
+        end
+        if (clock_watch_on && pins.tile_clk_probed && running[0] == running[1]) check_tile_clocks(running[0], rose);
+      end
+    endtask
+
+    function void check_tile_clocks(bit running, logic [11:0] rose);
+      string tiles;
+      tiles = "";
+      for (int j = 0; j < TILES; j++)
+        if (rose[j] !== logic'(running)) tiles = {tiles, tiles == "" ? "" : " ", $sformatf("u_tile_%0d", j)};
+      if (running) running_edges++;
+      else stopped_edges++;
+      if (tiles == "") return;
+      errors++;
+      clock_faults++;
+      if (clock_faults > 10) return;
+      if (running) $error("%s: no clock edge at %s at core edge %0d, while the tiles run", test_name, tiles, cyc);
+      else $error("%s: clock edge at %s at core edge %0d, while the tiles are stopped (synchronized BYPASS changed at edge %0d)",
+                  test_name, tiles, cyc, bypass_edge);
+    endfunction
+
     // Snapshots
 
     int snap_lo = 0;
@@ -1408,6 +1565,7 @@ package mlsd_bench_pkg;
       pins.presetn = 1'b1;
       repeat (3) @(posedge pins.pclk);
       apb_monitor_on = 1'b1;
+      clock_watch_on = 1'b1;
       reg_read(A_CONFIG, config_value);
       depth = int'(config_value[3:0]);
       if (depth < 2 || depth > 6) begin
@@ -2759,6 +2917,10 @@ package mlsd_bench_pkg;
         edge_counter();
         recorder();
         apb_monitor();
+        pin_change_times();
+        bypass_register_copy();
+        tile_clock_edges();
+        tile_clock_watch();
         watchdog();
       join_none
       $display("mlsd_tb: test %s seed %0d core period %0.4f ns pclk phase %0.3f ns", test_name, seed, period_ns, pclk_phase_ns);
@@ -2785,6 +2947,8 @@ package mlsd_bench_pkg;
       wait_core(latency + 10);
       if (pend_cfgs.size() > 0 || pend_bypass) fail("internal: events left unresolved at the end");
       check_now();
+      if (pins.tile_clk_probed)
+        note($sformatf("tile clocks checked at %0d core edges with the tiles stopped and %0d with them running", stopped_edges, running_edges));
       $display("mlsd_tb: %0d core cycles, %0d blocks checked, %0d valid compared (%0d MLSD, %0d slicer), %0d low-margin events, %0d snapshots (%0d not compared), %0d level switches, %0d source switches, %0d resets",
                cyc, blocks_checked, valid_compared, mlsd_compared, slicer_compared, events_counted, snapshots_checked, snapshots_skipped,
                level_switches, source_switches, resets_checked);

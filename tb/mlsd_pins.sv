@@ -20,4 +20,9 @@ interface mlsd_pins;
   logic scan_mode = 1'b0;
   logic [78:0] scan_in = '0;
   logic [78:0] scan_out;
+
+  // Tile clock pins inside the detector. Only mlsd_tile_clock_tb connects them and sets tile_clk_probed, because
+  // the sign-off bench stays at the detector's ports.
+  logic [11:0] tile_clk;
+  bit tile_clk_probed = 1'b0;
 endinterface
