@@ -1256,7 +1256,9 @@ package mlsd_bench_pkg;
     bit bypass_second[2] = '{1'b0, 1'b0};
     bit bypass_held[2] = '{1'b0, 1'b0};
 
+    // These processes wait for the probe, so that sign-off's runs, which have none, pay nothing for them
     task pin_change_times();
+      wait (pins.tile_clk_probed);
       fork
         forever begin
           @(pins.presetn);
@@ -1280,6 +1282,7 @@ package mlsd_bench_pkg;
 
     // CTRL.BYPASS changes at the pclk edge that completes the write, and presetn clears it
     task bypass_register_copy();
+      wait (pins.tile_clk_probed);
       forever begin
         realtime edge_time;
         bit ctrl_write;
@@ -1315,6 +1318,7 @@ package mlsd_bench_pkg;
     endtask
 
     task tile_clock_edges();
+      wait (pins.tile_clk_probed);
       forever begin
         @(pins.tile_clk);
         tile_rose = tile_rose | (pins.tile_clk & ~tile_clk_last);
@@ -1326,6 +1330,7 @@ package mlsd_bench_pkg;
     // the control, so the tiles run from the edge after the first reset edge. With BYPASS still set, the edge at
     // which the core leaves reset then acts as edge b of an entry.
     task tile_clock_watch();
+      wait (pins.tile_clk_probed);
       forever begin
         realtime edge_time;
         bit reset_pin;
@@ -1360,7 +1365,7 @@ package mlsd_bench_pkg;
           core_sync_second = core_sync_first;
           core_sync_first = 1'b1;
         end
-        if (clock_watch_on && pins.tile_clk_probed && running[0] == running[1]) check_tile_clocks(running[0], rose);
+        if (clock_watch_on && running[0] == running[1]) check_tile_clocks(running[0], rose);
       end
     endtask
 
