@@ -203,8 +203,9 @@ ci-function-top:
 ci-function-tile:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/mlsd_tile.function
 
+# The tile's views and insertion report feed the top's stages, so the levels are laid out one after the other.
 ci-layouts:
-	$(MAKE) tile top
+	$(MAKE) -j 1 tile top
 
 ci-early:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --early $(TILE)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_tile.early
