@@ -54,7 +54,8 @@ check-xprop:
 # bad inputs
 FLOW_CASES = tests/flow/run_case.py --tile-lef $(CHECK_TILE_LEF) $(CHECK_TILE_DEF)
 
-check-cases: check-floorplan-tile-cases check-floorplan-top-cases check-slices-cases check-vt-cases check-xprop-cases
+check-cases: check-floorplan-tile-cases check-floorplan-top-cases check-slices-cases check-vt-cases check-xprop-cases \
+	tile-clock-check-cases
 
 check-floorplan-tile-cases:
 	@$(PYTHON) $(FLOW_CASES) $(wildcard tests/cases/flow/tile_*.json)
@@ -81,4 +82,24 @@ check-xprop-cases:
 		else \
 			echo "CASE $$case FAIL: exit $$status, log in $$copy/run.log"; exit 1; \
 		fi; \
+	done
+
+# tile clocks in bypass
+# The bench's runs with the tile clock pins probed. Sign-off's bench may not look inside the design, so this top
+# runs here. Each patch keeps the tiles clocked where the interface stops them, or stopped where it runs them.
+TILE_CLOCK_DIR := $(BUILD)/verify/tile_clock
+TILE_CLOCK_CASES := $(basename $(notdir $(wildcard tests/cases/tile_clock/*.patch)))
+
+.PHONY: tile-clock-check tile-clock-check-cases
+
+tile-clock-check:
+	@bash tests/tile_clock/run.sh $(TILE_CLOCK_DIR)
+
+tile-clock-check-cases:
+	@for case in $(TILE_CLOCK_CASES); do \
+		status=0; bash tests/tile_clock/run.sh $(TILE_CLOCK_DIR)_$$case tests/cases/tile_clock/$$case.patch \
+			> $(TILE_CLOCK_DIR)_$$case.log 2>&1 || status=$$?; \
+		if [ $$status -ne 0 ] && grep -q '^TILE CLOCK FAIL: [0-9]* runs failed' $(TILE_CLOCK_DIR)_$$case.log; then \
+			echo "CASE $$case PASS: the check failed as expected: $$(grep '^FAIL' $(TILE_CLOCK_DIR)_$$case.log | cut -d: -f1 | xargs)"; \
+		else echo "CASE $$case FAIL: exit $$status, log in $(TILE_CLOCK_DIR)_$$case.log"; exit 1; fi; \
 	done
