@@ -182,30 +182,33 @@ unit-tests:
 
 # continuous integration
 # The RTL is frozen, so CI judges function at both levels: each level's bench, coverage and mutants (the tile's
-# draw is its own), then the flow of both levels through routing and the checks of what it built. The two function
-# runs and the layouts need nothing of each other, so they run side by side. Sign-off's early run judges each
-# level's constraints and taps on its placed database.
+# draw is its own) and the tile clock check, then the flow of both levels through routing and the checks of what it
+# built. The top's mutants take longest, so the tile's function and the layouts with their checks run beside them.
+# Sign-off's early run judges each level's constraints and taps on its placed database.
 SIGNOFF_RUN := signoff run
 SIGNOFF_JOBS := 8
 CI_JOBS := 4
 
-.PHONY: ci ci-function ci-function-top ci-function-tile ci-layouts ci-early signoff
+.PHONY: ci ci-function ci-function-top ci-function-tile ci-tile ci-layouts ci-early signoff
 ci: model-check
-	$(MAKE) -j 3 ci-function-top ci-function-tile ci-layouts
-	$(MAKE) ci-early ci-flow-checks checks depth-check
+	$(MAKE) -j 3 ci-function-top ci-tile ci-layouts
 
 ci-function: model-check
 	$(MAKE) -j 2 ci-function-top ci-function-tile
 
 ci-function-top:
-	$(SIGNOFF_RUN) signoff/mlsd_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/mlsd_top.function
+	$(SIGNOFF_RUN) signoff/mlsd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_top.function
 
 ci-function-tile:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/mlsd_tile.function
 
+ci-tile:
+	$(MAKE) -j 1 ci-function-tile tile-clock-check
+
 # The tile's views and insertion report feed the top's stages, so the levels are laid out one after the other.
 ci-layouts:
 	$(MAKE) -j 1 tile top
+	$(MAKE) -j 1 ci-early ci-flow-checks checks depth-check
 
 ci-early:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --early $(TILE)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_tile.early
@@ -217,4 +220,4 @@ signoff:
 	$(MAKE) tile top
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_RUN) signoff/mlsd_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) checks depth-check unit-tests signoff-scripts tile-under-top model-check-handoff
+	$(MAKE) checks depth-check unit-tests tile-clock-check signoff-scripts tile-under-top model-check-handoff
