@@ -462,9 +462,9 @@ by the synchronized reset.
      - dec_valid falls at the first core edge. The valid pipeline, the
        bypass control, the counters, the level acknowledge, CORE_READY and
        the core-side levels (to the levels of the register reset values) are
-       cleared. The bypass control then follows the synchronized BYPASS at
-       once, with no refill pending. Samples are not accepted until
-       CORE_READY.
+       cleared, so the tile clocks run during the reset even in bypass. The
+       bypass control then follows the synchronized BYPASS at once, with no
+       refill pending. Samples are not accepted until CORE_READY.
    * - presetn
      - 4 pclk cycles, with pclk running
      - Every APB register returns to its reset value, COUNT is cleared, and
