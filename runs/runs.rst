@@ -161,6 +161,26 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - n/a
      - n/a
      - `tile_under_top_wires`_
+   * - release 1.0
+     - tile
+     - release run, PASS
+     - +62.1 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,740
+     - `release_1_0`_
+   * - release 1.0
+     - top
+     - release run, PASS
+     - +96.5 (sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,661
+     - `release_1_0`_
 
 The RTL was frozen at commit ``ed2d140``, after the reset selects were built
 from kit cells to close the top's reset crossing. The whole runs above are on
@@ -173,3 +193,4 @@ that RTL, and ``signoff.csv`` holds their recorded figures.
 .. _whole_signoff: whole_signoff.rst
 .. _closure_at_freeze: closure_at_freeze.rst
 .. _tile_under_top_wires: tile_under_top_wires.rst
+.. _release_1_0: release_1_0.rst
