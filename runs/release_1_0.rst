@@ -72,7 +72,21 @@ at the tile and then at the top, and ran the project's checks: floorplan,
 slices, Vt, four-state, depth, unit tests, the tile clock check, equivalence,
 scan shift, flat timing in all three modes, the flow gate, the tile under the
 top's wires and the check of the top's timing models. Both whole runs passed,
-and so did every project check up to the unit tests: the clone's remaining scripts had not finished when this record was written.
+and so did every project check::
+
+    SIGNOFF PASS mlsd_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mlsd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    TILE CLOCK PASS: logs in build/verify/tile_clock
+    SCAN PASS: 79 chains shifted 600 bits each
+    FLAT PASS: logs in build/verify/flat_timing
+    UNDER TOP PASS: 34 margins, summary in build/verify/tile_under_top/summary.txt
+    MODEL CHECK PASS: 20 rows within 5 ps
+
+It took 2 hours 13 minutes on a machine shared with the release runs and CI.
+``make handoff`` then built the 20 files of the hand-off in the same clone,
+with ``commit ed209c4`` in its manifest. On the working copy, every bad case
+failed as it must (``make signoff-scripts-cases check-cases
+tile-under-top-cases model-check-handoff-cases``, 42 cases in 17 minutes).
 
 In the clone, sign-off's lock check is not applicable, since the clone has no
 locked limits beside it to compare with. The working copy's runs passed it.
@@ -80,10 +94,9 @@ locked limits beside it to compare with. The working copy's runs passed it.
 Hand-off
 --------
 
-``make handoff`` on the release layouts wrote the 20 files of the hand-off
-and its manifest in 29 seconds. ``make model-check-handoff`` passed every
-one of its 20 rows within 0.5 ps, and its two bad models (one written with
-both corners loaded, one the SS model given as the FF one) failed it.
+``make model-check-handoff`` passed every one of its 20 rows within 0.5 ps,
+and its two bad models (one written with both corners loaded, one the SS
+model given as the FF one) failed it.
 
 CI
 --
