@@ -132,10 +132,10 @@ $(TOP_VIEWS)/mlsd_top.gds: $(TOP)/6_final.gds
 BUMP_SPREAD := -8,-4,0,4,8
 
 top-sources: $(TOP)/2_floorplan.odb
-	python3 flow/lib/drop_sources.py $(TOP)/2_floorplan_bumps.txt signoff/mlsd_top.toml --target top-sources --spread=$(BUMP_SPREAD) --update
+	python3 flow/lib/drop_sources.py $(TOP)/2_floorplan_bumps.txt signoff/mlsd_top.common.toml --target top-sources --spread=$(BUMP_SPREAD) --update
 
 top-sources-check: $(TOP)/2_floorplan.odb
-	python3 flow/lib/drop_sources.py $(TOP)/2_floorplan_bumps.txt signoff/mlsd_top.toml --target top-sources --spread=$(BUMP_SPREAD) --check
+	python3 flow/lib/drop_sources.py $(TOP)/2_floorplan_bumps.txt signoff/mlsd_top.common.toml --target top-sources --spread=$(BUMP_SPREAD) --check
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
