@@ -355,8 +355,9 @@ paddr bits 11 to 2 are decoded.
    * - 0x004
      - CONFIG
      - RO
-     - 0x00300C05
-     - [3:0] warm-up depth D, [15:8] tiles (12), [23:16] lanes (48)
+     - 0x01300C05
+     - [3:0] warm-up depth D, [15:8] tiles (12), [23:16] lanes (48),
+       [31:24] design revision (1)
    * - 0x008
      - CTRL
      - RW
@@ -403,9 +404,18 @@ paddr bits 11 to 2 are decoded.
      - 0
      - [15:0] low-margin blocks of tile j in the last snapshot
 
-Fields not listed read 0 and ignore writes. A read or write of an unmapped
-offset, or a write to a read-only one, completes with PSLVERR high and changes
-nothing.
+Fields not listed read 0 and ignore writes. The unmapped offsets are 0x024 to
+0x03C, 0x0B0 to 0x0BC and 0x0C0 to 0xFFC. A read of an unmapped offset
+completes like any other read, with one wait state, PSLVERR low and PRDATA
+zero, so that software can read the whole 4 KB window. A write to an unmapped
+offset or to a read-only register (ID, CONFIG, STATUS, SLICER, LEVEL, COUNT)
+completes with PSLVERR high and changes nothing. SNAPSHOT is write-only and
+reads 0 without an error.
+
+Release 1.0 is revision 0 and differs in two ways: CONFIG[31:24] reads 0, so
+CONFIG reads 0x00300C05, and a read of an unmapped offset completes with
+PSLVERR high (PRDATA still zero). Revision 1 is release 1.1, built by ECO 1 on
+the routed release 1.0 top.
 LEVEL and SLICER show what ALPHA and SCALE program, which the detector uses
 once LEVEL_BUSY has fallen.
 
