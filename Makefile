@@ -160,6 +160,9 @@ clean-tile:
 # mlsd_top
 -include flow/mlsd_top/block.mk
 
+# ECO 1 of mlsd_top on the routed release 1.0 top
+include eco.mk
+
 # hand-off views of both levels, and the check of the top's timing models against its layout
 include handoff.mk
 
