@@ -171,6 +171,7 @@ include tests/flow/checks.mk
 include tests/depth/depth.mk
 include tests/flow/signoff_scripts.mk
 include tests/flow/tile_under_top.mk
+include tests/flow/eco_checks.mk
 
 # model
 .PHONY: model-check
@@ -185,9 +186,11 @@ unit-tests:
 
 # continuous integration
 # The RTL is frozen, so CI judges function at both levels: each level's bench, coverage and mutants (the tile's
-# draw is its own) and the tile clock check, then the flow of both levels through routing and the checks of what it
-# built. The top's mutants take longest, so the tile's function and the layouts with their checks run beside them.
-# Sign-off's early run judges each level's constraints and taps on its placed database.
+# draw is its own) and the tile clock check, then the flow of both levels through routing, the ECO 1 stage on the
+# routed top, and the checks of what they built, the ECO's flow gate and equivalence among them. The top's mutants
+# take longest, so the tile's function and the layouts with their checks run beside them. Sign-off's early run
+# judges each level's constraints and taps on its placed database. The ECO's bench, coverage and mutants run in
+# make signoff.
 SIGNOFF_RUN := signoff run
 SIGNOFF_JOBS := 8
 CI_JOBS := 4
@@ -210,17 +213,20 @@ ci-tile:
 
 # The tile's views and insertion report feed the top's stages, so the levels are laid out one after the other.
 ci-layouts:
-	$(MAKE) -j 1 tile top
-	$(MAKE) -j 1 ci-early ci-flow-checks checks depth-check
+	$(MAKE) -j 1 tile top top-eco1
+	$(MAKE) -j 1 ci-early ci-flow-checks checks depth-check eco1-ci
 
 ci-early:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --early $(TILE)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_tile.early
 	$(SIGNOFF_RUN) signoff/mlsd_top.toml --early $(TOP)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_top.early
 
-# Whole sign-off of every level from the sources, the tile first since the top reads its run, then the project's own
-# scripts for what the command does not measure.
+# Whole sign-off of every level from the sources, the tile first since the tops read its run, then the release 1.0
+# top and its ECO 1, and the project's own scripts on each for what the command does not measure. The two tops are
+# signed off one after the other: side by side they ran out of memory.
 signoff:
-	$(MAKE) tile top
+	$(MAKE) tile top top-eco1
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_RUN) signoff/mlsd_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_RUN) signoff/mlsd_top_eco1.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) checks depth-check unit-tests tile-clock-check signoff-scripts tile-under-top model-check-handoff
+	$(MAKE) eco1-checks

@@ -1,10 +1,22 @@
 # Hand-off to chip integration: both levels' layouts, abstracts, timing models, netlists and parasitics, the top's
-# constraints of every mode and the tile's bit slices, gathered into build/handoff/ with a manifest. Included after
+# constraints of every mode and the tile's bit slices, gathered into one folder with a manifest. Included after
 # flow/mlsd_top/block.mk, whose targets it takes.
 
 PYTHON ?= python3
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+
+# release
+# The rules below build release 1.0 from the routed top of build/mlsd_top. Release 1.1 is the same hand-off of the
+# ECO 1 top, made by the same rules in a make of their own with these variables set on its command line.
+HANDOFF := $(BUILD)/handoff_1_0
+HANDOFF_WORK := $(BUILD)/handoff_1_0_work
+HANDOFF_TOP := $(TOP)
+HANDOFF_RELEASE := release 1.0
+HANDOFF_ENV = BUILD_DIR=$(HANDOFF_TOP) TILE_INSERTION=$(TILE_INSERTION)
+
+HANDOFF_1_1_DIR := $(BUILD)/handoff_1_1
+HANDOFF_1_1 = HANDOFF=$(HANDOFF_1_1_DIR) HANDOFF_WORK=$(HANDOFF_1_1_DIR)_work HANDOFF_TOP=$(ECO1) \
+	HANDOFF_RELEASE='release 1.1: mlsd_top ECO 1 on release 1.0'
+
 HANDOFF_MODES := func bypass shift
 HANDOFF_LIBS := lib/mlsd_top_ss.lib lib/mlsd_top_ff.lib lib/mlsd_tile_ss.lib lib/mlsd_tile_tt.lib lib/mlsd_tile_ff.lib
 HANDOFF_FILES := gds/mlsd_top.gds gds/mlsd_tile.gds lef/mlsd_top.lef lef/mlsd_tile.lef $(HANDOFF_LIBS) \
@@ -12,25 +24,30 @@ HANDOFF_FILES := gds/mlsd_top.gds gds/mlsd_tile.gds lef/mlsd_top.lef lef/mlsd_ti
 	spef/mlsd_top_ss.spef spef/mlsd_top_ff.spef spef/mlsd_tile_ss.spef spef/mlsd_tile_ff.spef \
 	$(foreach mode,$(HANDOFF_MODES),sdc/mlsd_top_$(mode).sdc) slices/slices.tcl slices/placement.rpt
 
-.PHONY: handoff model-check-handoff model-check-handoff-cases
+.PHONY: handoff handoff-1.0 handoff-release model-check-handoff model-check-handoff-cases
 
-handoff: $(HANDOFF)/MANIFEST
+handoff:
+	@$(MAKE) -j 1 handoff-release $(HANDOFF_1_1)
+
+handoff-1.0: handoff-release
+
+handoff-release: $(HANDOFF)/MANIFEST
 
 # copies of the flow's files
 # Each corner's parasitics come from the session that wrote its timing view.
 handoff_copy = @mkdir -p $(@D) && cp $(1) $@
 
-$(HANDOFF)/gds/mlsd_top.gds: $(TOP)/6_final.gds
+$(HANDOFF)/gds/mlsd_top.gds: $(HANDOFF_TOP)/6_final.gds
 	$(call handoff_copy,$<)
 $(HANDOFF)/gds/mlsd_tile.gds: $(TILE_GDS)
 	$(call handoff_copy,$<)
-$(HANDOFF)/lef/mlsd_top.lef: $(TOP_VIEWS)/mlsd_top.lef
+$(HANDOFF)/lef/mlsd_top.lef: $(HANDOFF_TOP)/views/mlsd_top.lef
 	$(call handoff_copy,$<)
 $(HANDOFF)/lef/mlsd_tile.lef: $(TILE_LEF)
 	$(call handoff_copy,$<)
-$(HANDOFF)/lib/mlsd_top_ss.lib: $(TOP_VIEWS)/mlsd_top_ss.lib
+$(HANDOFF)/lib/mlsd_top_ss.lib: $(HANDOFF_TOP)/views/mlsd_top_ss.lib
 	$(call handoff_copy,$<)
-$(HANDOFF)/lib/mlsd_top_ff.lib: $(TOP_VIEWS)/mlsd_top_ff.lib
+$(HANDOFF)/lib/mlsd_top_ff.lib: $(HANDOFF_TOP)/views/mlsd_top_ff.lib
 	$(call handoff_copy,$<)
 $(HANDOFF)/lib/mlsd_tile_ss.lib: $(TILE_LIB_SS)
 	$(call handoff_copy,$<)
@@ -38,14 +55,14 @@ $(HANDOFF)/lib/mlsd_tile_tt.lib: $(TILE_LIB_TT)
 	$(call handoff_copy,$<)
 $(HANDOFF)/lib/mlsd_tile_ff.lib: $(TILE_LIB_FF)
 	$(call handoff_copy,$<)
-$(HANDOFF)/netlist/mlsd_top.v: $(TOP)/6_final.v
+$(HANDOFF)/netlist/mlsd_top.v: $(HANDOFF_TOP)/6_final.v
 	$(call handoff_copy,$<)
 $(HANDOFF)/netlist/mlsd_tile.v: $(TILE)/6_final.v
 	$(call handoff_copy,$<)
-$(HANDOFF)/spef/mlsd_top_ss.spef: $(TOP_VIEWS)/mlsd_top.spef
+$(HANDOFF)/spef/mlsd_top_ss.spef: $(HANDOFF_TOP)/views/mlsd_top.spef
 	$(call handoff_copy,$<)
-$(HANDOFF)/spef/mlsd_top_ff.spef: $(TOP_VIEWS)/mlsd_top_ff.lib
-	$(call handoff_copy,$(TOP)/views_ff.spef)
+$(HANDOFF)/spef/mlsd_top_ff.spef: $(HANDOFF_TOP)/views/mlsd_top_ff.lib
+	$(call handoff_copy,$(HANDOFF_TOP)/views_ff.spef)
 $(HANDOFF)/spef/mlsd_tile_ss.spef: $(TILE_LIB_SS)
 	$(call handoff_copy,$(TILE)/views_ss.spef)
 $(HANDOFF)/spef/mlsd_tile_ff.spef: $(TILE_LIB_FF)
@@ -63,13 +80,13 @@ $(HANDOFF)/slices/slices.tcl: flow/mlsd_tile/slices.tcl flow/mlsd_tile/setup.tcl
 # constraints of each mode
 # The mode's constraints are read on the routed top and written out whole, with the port budgets resolved to their
 # reference registers, so that the files need neither the sign-off installation nor the project.
-HANDOFF_SDC_INPUTS := constraints/mlsd_top/mlsd_top.sdc flow/handoff/constraints.tcl $(TOP)/6_final.odb \
-	$(TOP_VIEWS)/mlsd_top.spef $(TOP_VIEWS)/mlsd_top_ff.lib $(TILE_VIEWS) $(TOP_SETUP)
+HANDOFF_SDC_INPUTS := constraints/mlsd_top/mlsd_top.sdc flow/handoff/constraints.tcl $(HANDOFF_TOP)/6_final.odb \
+	$(HANDOFF_TOP)/views/mlsd_top.spef $(HANDOFF_TOP)/views/mlsd_top_ff.lib $(TILE_VIEWS) $(TOP_SETUP)
 
 $(HANDOFF)/sdc/mlsd_top_%.sdc: constraints/mlsd_top/%.sdc $(HANDOFF_SDC_INPUTS)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call run_stage,$(HANDOFF_WORK)/sdc_$*.log,$(TOP_ENV) FLOW_THREADS=$(CHECK_THREADS) HANDOFF_MODE=$* \
-		HANDOFF_SPEF_SS=$(TOP_VIEWS)/mlsd_top.spef HANDOFF_SPEF_FF=$(TOP)/views_ff.spef HANDOFF_SDC=$@ \
+	$(call run_stage,$(HANDOFF_WORK)/sdc_$*.log,$(HANDOFF_ENV) FLOW_THREADS=$(CHECK_THREADS) HANDOFF_MODE=$* \
+		HANDOFF_SPEF_SS=$(HANDOFF_TOP)/views/mlsd_top.spef HANDOFF_SPEF_FF=$(HANDOFF_TOP)/views_ff.spef HANDOFF_SDC=$@ \
 		$(TIMING_RUN) flow/handoff/constraints.tcl)
 	@! grep -n '^ *source\b' $@
 
@@ -91,14 +108,15 @@ $(HANDOFF_VIEWS_CHECK): $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS)) flow/handoff/ch
 		ff=$(HANDOFF)/lib/mlsd_tile_ff.lib; } > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@ && cat $@
 
-# The manifest names the commit and the SHA-256 of every file. It is written on every run, since the commit can
-# change while the files do not. A file in the folder that the hand-off does not list stops it.
+# The manifest names the release, the commit and the SHA-256 of every file. It is written on every run, since the
+# commit can change while the files do not. A file in the folder that the hand-off does not list stops it.
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_VIEWS_CHECK) FORCE
 	@extra=$$(cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | \
 		comm -23 - <(printf '%s\n' $(HANDOFF_FILES) | sort)); \
 	if [ -n "$$extra" ]; then echo "handoff: files outside the hand-off in $(HANDOFF): $$extra"; exit 1; fi
-	@{ echo "commit $$(git describe --always --dirty)"; cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@.new
-	@mv $@.new $@ && echo "$@: $$(head -n 1 $@), $(words $(HANDOFF_FILES)) files"
+	@commit=$$(git describe --always --dirty) || { echo "handoff: no commit to name in $@"; exit 1; }; \
+	{ echo "$(HANDOFF_RELEASE)"; echo "commit $$commit"; cd $(HANDOFF) && sha256sum $(HANDOFF_FILES); } > $@.new
+	@mv $@.new $@ && echo "$@: $$(head -n 1 $@), $$(sed -n 2p $@), $(words $(HANDOFF_FILES)) files"
 
 # timing model check
 # The top's SS and FF models in a wrapper against its routed netlist and parasitics, under the hand-off constraints
@@ -144,7 +162,7 @@ MODEL_CHECK_CASE := $(MODEL_CHECK_DIR)_case
 model-check-handoff-cases: $(MODEL_CHECK_INPUTS) $(MODEL_CHECK_SCRIPTS) flow/handoff/check_views.py \
 		tests/cases/model_check/two_corner_model.tcl
 	@mkdir -p $(MODEL_CHECK_CASE)
-	@env $(TOP_ENV) FLOW_THREADS=$(CHECK_THREADS) CASE_SPEF_SS=$(HANDOFF)/spef/mlsd_top_ss.spef \
+	@env $(HANDOFF_ENV) FLOW_THREADS=$(CHECK_THREADS) CASE_SPEF_SS=$(HANDOFF)/spef/mlsd_top_ss.spef \
 		CASE_SPEF_FF=$(HANDOFF)/spef/mlsd_top_ff.spef CASE_MODEL=$(MODEL_CHECK_CASE)/mlsd_top_ff.lib \
 		$(TIMING_RUN) tests/cases/model_check/two_corner_model.tcl > $(MODEL_CHECK_CASE)/model.log 2>&1 \
 		|| { tail -n 5 $(MODEL_CHECK_CASE)/model.log; echo "CASE two_corner_model FAIL: no model written"; exit 1; }

@@ -6,8 +6,9 @@ PYTHON ?= python3
 CHECK_TILE_LEF = $(if $(TILE_LEF),$(TILE_LEF),build/mlsd_tile/mlsd_tile.lef)
 
 # The top's check reads the tile's abstract and DEF, which must be those that the top was placed with. TILE_DEF is
-# empty for the latest DEF of build/mlsd_tile.
+# empty for the latest DEF of build/mlsd_tile, and TOP_DEF for the latest of build/mlsd_top.
 TILE_DEF ?=
+TOP_DEF ?=
 CHECK_TILE_DEF = $(if $(TILE_DEF),--tile-def $(TILE_DEF))
 
 .PHONY: checks check-floorplan check-floorplan-tile check-floorplan-top check-slices check-vt check-vt-tile check-xprop \
@@ -22,7 +23,7 @@ check-floorplan-tile:
 	@$(PYTHON) tests/flow/check_floorplan.py mlsd_tile
 
 check-floorplan-top:
-	@$(PYTHON) tests/flow/check_floorplan.py mlsd_top --tile-lef $(CHECK_TILE_LEF) $(CHECK_TILE_DEF)
+	@$(PYTHON) tests/flow/check_floorplan.py mlsd_top $(if $(TOP_DEF),--def $(TOP_DEF)) --tile-lef $(CHECK_TILE_LEF) $(CHECK_TILE_DEF)
 
 # bit slices of the tile
 check-slices:
@@ -30,19 +31,22 @@ check-slices:
 
 # SLVT share, overall or of the tile alone
 check-vt:
-	@$(PYTHON) tests/flow/check_vt.py
+	@$(PYTHON) tests/flow/check_vt.py $(if $(TOP_DEF),--top-def $(TOP_DEF))
 
 check-vt-tile:
 	@$(PYTHON) tests/flow/check_vt.py --tile-only
 
 # four-state reset run of the whole RTL
+# The RTL is read from the repository, or from a patched copy of rtl/ where XCHECK_SOURCE_DIR names the folder that
+# holds it (with a closing slash).
 XCHECK_DIR := build/checks/xcheck
+XCHECK_SOURCE_DIR :=
 XCHECK_SOURCES = rtl/cells/ICGx1_ASAP7_75t_L.sv rtl/cells/INVx1_ASAP7_75t_L.sv rtl/cells/AO22x1_ASAP7_75t_L.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mlsd_top.json"))["files"]))')
 XCHECK_BENCH := tests/xcheck/mlsd_xcheck_tb.sv
 
 check-xprop:
 	@mkdir -p $(XCHECK_DIR)
-	@status=0; $(call xcheck_sim,mlsd_xcheck_tb,$(XCHECK_SOURCES) $(XCHECK_BENCH)) > $(XCHECK_DIR)/run.log 2>&1 || status=$$?; \
+	@status=0; $(call xcheck_sim,mlsd_xcheck_tb,$(addprefix $(XCHECK_SOURCE_DIR),$(XCHECK_SOURCES)) $(XCHECK_BENCH)) > $(XCHECK_DIR)/run.log 2>&1 || status=$$?; \
 	grep -E '^FIGURE' $(XCHECK_DIR)/run.log | sed 's/^/  /'; \
 	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log; then \
 		grep '^XCHECK PASS' $(XCHECK_DIR)/run.log; \
@@ -52,7 +56,9 @@ check-xprop:
 	fi
 
 # bad inputs
-FLOW_CASES = tests/flow/run_case.py --tile-lef $(CHECK_TILE_LEF) $(CHECK_TILE_DEF)
+FLOW_CASES_DIR := build/checks/cases
+FLOW_CASES = tests/flow/run_case.py --tile-lef $(CHECK_TILE_LEF) $(CHECK_TILE_DEF) $(if $(TOP_DEF),--top-def $(TOP_DEF)) \
+	--output $(FLOW_CASES_DIR)
 
 check-cases: check-floorplan-tile-cases check-floorplan-top-cases check-slices-cases check-vt-cases check-xprop-cases \
 	tile-clock-check-cases
@@ -74,7 +80,7 @@ XPROP_CASES := $(basename $(notdir $(wildcard tests/cases/xcheck/*.patch)))
 
 check-xprop-cases:
 	@for case in $(XPROP_CASES); do \
-		copy=$(XCHECK_DIR)/$$case; rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+		copy=$(XCHECK_DIR)/$$case; rm -rf $$copy; mkdir -p $$copy; cp -r $(XCHECK_SOURCE_DIR)rtl $$copy/; \
 		patch -s -d $$copy -p1 < tests/cases/xcheck/$$case.patch || { echo "CASE $$case FAIL: the patch does not apply"; exit 1; }; \
 		status=0; $(call xcheck_sim,mlsd_xcheck_tb,$(addprefix $$copy/,$(XCHECK_SOURCES)) $(XCHECK_BENCH)) > $$copy/run.log 2>&1 || status=$$?; \
 		if [ $$status -ne 0 ] && grep -q 'is unknown' $$copy/run.log && grep -q '^XCHECK FAIL' $$copy/run.log; then \

@@ -34,7 +34,7 @@ def pending_keys(path):
     return patterns
 
 
-def final_stage(build):
+def final_stage(build, drc_report=None):
     """Slack and constraint warnings of the final stage's log, and the router's violations."""
     items = []
     log = read_lines(os.path.join(build, "6_final.log"))
@@ -62,6 +62,8 @@ def final_stage(build):
     report = route
     if os.path.exists(eco) and os.path.exists(route) and os.path.getmtime(eco) >= os.path.getmtime(route):
         report = eco
+    if drc_report:
+        report = drc_report
     types = {}
     for line in read_lines(report):
         match = re.match(r"^\s*violation type:\s*(.*)", line)
@@ -111,10 +113,12 @@ def main():
     parser.add_argument("--build", required=True, help="the level's build folder")
     parser.add_argument("--query-log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--drc-report", help="the router's last report (default: the latest of 5_route_drc.rpt and "
+                        "5_eco_drc.rpt in the build folder)")
     arguments = parser.parse_args()
 
     try:
-        items, figures, violations, report = final_stage(arguments.build)
+        items, figures, violations, report = final_stage(arguments.build, arguments.drc_report)
         query_items, unread, done = query(arguments.query_log)
         patterns = pending_keys(arguments.pending)
     except GateError as error:

@@ -13,8 +13,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_reader import Def, Lef, ReadError, kit_lef, kit_liberty, latest_def, plain_name  # noqa: E402
 from scan_chains import Design, trace_chains  # noqa: E402
 
-OUTPUT_DIR = "build/checks/cases"
-
 
 class DefText:
     """A DEF as lines, with the statement of every component, pin and net found by its plain name."""
@@ -198,20 +196,23 @@ def main():
     parser.add_argument("cases", nargs="+")
     parser.add_argument("--tile-lef", default="build/mlsd_tile/mlsd_tile.lef")
     parser.add_argument("--tile-def", help="the tile's DEF (default: the latest of build/mlsd_tile)")
+    parser.add_argument("--top-def", help="the top's DEF (default: the latest of build/mlsd_top)")
+    parser.add_argument("--output", default="build/checks/cases", help="folder of the bad copies and their logs")
     args = parser.parse_args()
+    output_dir = args.output
 
     failures = 0
     for case_path in args.cases:
         with open(case_path) as handle:
             case = json.load(handle)
         name = os.path.splitext(os.path.basename(case_path))[0]
-        os.makedirs(OUTPUT_DIR, exist_ok=True)
+        os.makedirs(output_dir, exist_ok=True)
         try:
             places = {"tile_lef": args.tile_lef, "tile_def": args.tile_def or latest_def("mlsd_tile"),
-                      "top_def": latest_def("mlsd_top")}
+                      "top_def": args.top_def or latest_def("mlsd_top")}
             if "base" in case:
                 base = case["base"].format(**places)
-                copy = os.path.join(OUTPUT_DIR, f"{name}.def")
+                copy = os.path.join(output_dir, f"{name}.def")
                 layout = Def(base)
                 text = DefText(base)
                 traced = {}
@@ -237,7 +238,7 @@ def main():
 
         result = subprocess.run([sys.executable] + command, capture_output=True, text=True)
         output = result.stdout + result.stderr
-        with open(os.path.join(OUTPUT_DIR, f"{name}.log"), "w") as handle:
+        with open(os.path.join(output_dir, f"{name}.log"), "w") as handle:
             handle.write(output)
         expected_code = case.get("exit", 1)
         found = re.search(case["expect"], output)
@@ -246,7 +247,7 @@ def main():
         else:
             failures += 1
             print(f"CASE {name} FAIL: exit {result.returncode} (wants {expected_code}), "
-                  f"{'found' if found else 'missing'} /{case['expect']}/; log in {OUTPUT_DIR}/{name}.log")
+                  f"{'found' if found else 'missing'} /{case['expect']}/; log in {output_dir}/{name}.log")
     if failures:
         print(f"CASES FAIL: {failures} of {len(args.cases)}")
         return 1

@@ -8,6 +8,12 @@ include tools/scan.mk
 PYTHON ?= python3
 VERIFY := $(BUILD)/verify
 
+# The top that the checks read, with its RTL. A make of another top's checks (the ECO's) sets these on its command
+# line, together with VERIFY.
+CHECK_TOP := $(TOP)
+CHECK_TOP_RTL := $(TOP_RTL)
+CHECK_TILE_RTL := $(TILE_RTL)
+
 .PHONY: ci-flow-checks signoff-scripts signoff-scripts-cases equiv equiv-tile equiv-top equiv-cases equiv-case-tile equiv-case-top
 
 # CI runs the gate and the proofs after the flow; make signoff runs them all
@@ -25,11 +31,15 @@ EQUIV_CONSTANTS_tile := scan_en: 0
 EQUIV_BOXES_tile :=
 EQUIV_RTL_tile := $(TILE_RTL)
 
-EQUIV_NETLIST_top := $(TOP)/6_final.v
+# $(call equiv_top_rtl,TOP RTL,TILE RTL): the top's files, then the tile's files whose names the top's list lacks.
+# Names count rather than paths, since a patched copy of the top's RTL keeps the package under the same name.
+equiv_top_rtl = $(1) $(foreach file,$(2),$(if $(filter $(notdir $(file)),$(notdir $(1))),,$(file)))
+
+EQUIV_NETLIST_top := $(CHECK_TOP)/6_final.v
 EQUIV_CLOCKS_top := core_clk, pclk
 EQUIV_CONSTANTS_top := scan_en: 0, scan_mode: 0
 EQUIV_BOXES_top := mlsd_tile
-EQUIV_RTL_top := $(TOP_RTL) $(filter-out $(TOP_RTL),$(TILE_RTL))
+EQUIV_RTL_top := $(call equiv_top_rtl,$(CHECK_TOP_RTL),$(CHECK_TILE_RTL))
 
 # $(call equiv_level,LEVEL,FOLDER,EDIT): the netlist copy without fill, taps and scan outputs, with an edit for a
 # bad case, then the proof
@@ -58,7 +68,7 @@ equiv-case-tile equiv-case-top: equiv-case-%:
 FLAT_DIR := $(VERIFY)/flat_timing
 FLAT_MODES := func bypass shift
 FLAT_INPUTS = FLAT_THREADS=$(CHECK_THREADS) FLAT_TILE_NETLIST=$(TILE)/6_final.v FLAT_TILE_SPEF=$(TILE)/6_final.spef \
-	FLAT_TOP_NETLIST=$(TOP)/6_final.v FLAT_TOP_SPEF=$(TOP)/6_final.spef
+	FLAT_TOP_NETLIST=$(CHECK_TOP)/6_final.v FLAT_TOP_SPEF=$(CHECK_TOP)/6_final.spef
 
 # $(call flat_session,MODE,CORNER,SDC,FOLDER)
 flat_session = mkdir -p $(4) && env $(FLAT_INPUTS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_DIR=$(4) \
@@ -109,7 +119,7 @@ SCAN_BENCH := tests/scan/mlsd_scan_shift_tb.sv
 # the cell models and the patterns
 scan_netlists = rm -rf $(1) && mkdir -p $(1) && \
 	$(PYTHON) tests/flow/netlist_edit.py $(TILE)/6_final.v $(1)/tile.v --strip && \
-	$(PYTHON) tests/flow/netlist_edit.py $(TOP)/6_final.v $(1)/top.v --strip $(2) && \
+	$(PYTHON) tests/flow/netlist_edit.py $(CHECK_TOP)/6_final.v $(1)/top.v --strip $(2) && \
 	$(SCAN_TOOL) models --kit-models $(SCAN_KIT_MODELS) --output $(1)/cells.v && \
 	$(SCAN_TOOL) patterns --chains $(SCAN_CHAINS) --output $(1)/patterns.mem
 
@@ -158,19 +168,27 @@ GATE_SDC_tile := constraints/mlsd_tile/mlsd_tile.sdc
 GATE_SDC_top := constraints/mlsd_top/func.sdc
 GATE_BLOCK_tile := GATE_BLOCK_LEF= GATE_BLOCK_LIB=
 GATE_BLOCK_top = GATE_BLOCK_LEF=$(TILE_LEF) GATE_BLOCK_LIB=$(TILE_LIB_SS)
+GATE_BUILD_tile := $(TILE)
+GATE_BUILD_top := $(CHECK_TOP)
+
+# The gate takes the router's last report from the level's folder by its stage names. A top whose last stage writes
+# its own report (the ECO's 6_final_drc.rpt) names it here.
+GATE_DRC_tile :=
+GATE_DRC_top :=
 
 # $(call gate_query,LEVEL,SDC,LOG)
-gate_query = env GATE_THREADS=$(CHECK_THREADS) GATE_DB=$(BUILD)/mlsd_$(1)/6_final.odb GATE_SDC=$(2) $(GATE_BLOCK_$(1)) \
+gate_query = env GATE_THREADS=$(CHECK_THREADS) GATE_DB=$(GATE_BUILD_$(1))/6_final.odb GATE_SDC=$(2) $(GATE_BLOCK_$(1)) \
 	$(TIMING_RUN) tests/flow/flow_gate_query.tcl > $(3) 2>&1 || { tail -n 5 $(3); echo "GATE FAIL mlsd_$(1): the query stopped, log in $(3)"; false; }
 
-.PHONY: flow-gate flow-gate-tile flow-gate-top flow-gate-cases
+.PHONY: flow-gate flow-gate-tile flow-gate-top flow-gate-cases flow-gate-top-cases
 
 flow-gate: flow-gate-tile flow-gate-top
 
 flow-gate-tile flow-gate-top: flow-gate-%:
 	@mkdir -p $(GATE_DIR)
 	@$(call gate_query,$*,$(GATE_SDC_$*),$(GATE_DIR)/$*_query.log)
-	@$(PYTHON) tests/flow/flow_gate.py mlsd_$* --build $(BUILD)/mlsd_$* --query-log $(GATE_DIR)/$*_query.log
+	@$(PYTHON) tests/flow/flow_gate.py mlsd_$* --build $(GATE_BUILD_$*) --query-log $(GATE_DIR)/$*_query.log \
+		$(if $(GATE_DRC_$*),--drc-report $(GATE_DRC_$*))
 
 # The tile's final log with a negative setup slack, a router report with one short and constraints with the clock
 # alone must fail with each item, and pass once a pending list names them all.
@@ -192,3 +210,23 @@ flow-gate-cases:
 		--pending tests/cases/flow_gate/tile_pending.txt > $(GATE_CASE)/gate_listed.log \
 		&& echo "CASE tests/cases/flow_gate/tile_pending.txt PASS: the same items pass once listed" \
 		|| { echo "CASE tests/cases/flow_gate/tile_pending.txt FAIL: log in $(GATE_CASE)/gate_listed.log"; exit 1; }
+
+# The top's gate, on its own query, with a router report that holds one short must fail on the short alone. With a
+# router report that is not there it must fail without a verdict.
+GATE_CASE_TOP := $(GATE_DIR)/case_top
+GATE_TOP_CASE_REPORT := tests/cases/flow_gate/top_route_drc.rpt
+
+flow-gate-top-cases: flow-gate-top
+	@rm -rf $(GATE_CASE_TOP) && mkdir -p $(GATE_CASE_TOP)
+	@status=0; $(PYTHON) tests/flow/flow_gate.py mlsd_top --build $(GATE_BUILD_top) --query-log $(GATE_DIR)/top_query.log \
+		--drc-report $(GATE_TOP_CASE_REPORT) > $(GATE_CASE_TOP)/short.log || status=$$?; \
+	misses=$$(grep '^MISS' $(GATE_CASE_TOP)/short.log | cut -d: -f1 | xargs); \
+	if [ $$status -eq 1 ] && [ "$$misses" = "MISS flow-gate/mlsd_top/drc/Short" ]; then \
+		echo "CASE $(GATE_TOP_CASE_REPORT) PASS: the gate failed on the short alone"; \
+	else echo "CASE $(GATE_TOP_CASE_REPORT) FAIL: exit $$status, misses: $${misses:-none}, log in $(GATE_CASE_TOP)/short.log"; exit 1; fi
+	@status=0; $(PYTHON) tests/flow/flow_gate.py mlsd_top --build $(GATE_BUILD_top) --query-log $(GATE_DIR)/top_query.log \
+		--drc-report $(GATE_CASE_TOP)/no_such_drc.rpt > $(GATE_CASE_TOP)/missing.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^GATE FAIL mlsd_top: cannot read' $(GATE_CASE_TOP)/missing.log \
+		&& ! grep -q '^MISS' $(GATE_CASE_TOP)/missing.log; then \
+		echo "CASE missing router report PASS: the gate failed without a verdict"; \
+	else echo "CASE missing router report FAIL: exit $$status, log in $(GATE_CASE_TOP)/missing.log"; exit 1; fi
