@@ -213,7 +213,7 @@ ci-tile:
 
 # The tile's views and insertion report feed the top's stages, so the levels are laid out one after the other.
 ci-layouts:
-	$(MAKE) -j 1 tile top top-eco1
+	$(MAKE) -j 1 tile top top-eco1-src top-eco1-route
 	$(MAKE) -j 1 ci-early ci-flow-checks checks depth-check eco1-ci
 
 ci-early:

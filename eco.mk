@@ -114,7 +114,10 @@ clean-top-eco1:
 # Highlights need the viewer's GUI, which runs offscreen here, and the script ends it itself.
 ECO_PICTURE_RUN := $(subst -exit,-gui,$(PICTURE_RUN))
 
-$(ECO1)/eco_area.png: $(ECO1)/6_final.def $(TILE_LEF) flow/mlsd_top/eco_picture.tcl flow/lib/asap7.tcl
+$(ECO1)/eco_area.md5: $(ECO1)/6_final.def $(TILE_LEF) flow/mlsd_top/eco_picture.tcl flow/lib/asap7.tcl FORCE
+	$(call content_stamp,$(ECO_PICTURE_RUN))
+
+$(ECO1)/eco_area.png: $(ECO1)/eco_area.md5
 	$(call run_stage,$(ECO1)/eco_area.log,PICTURE_DEF=$(ECO1)/6_final.def PICTURE_CELLS='eco1_address_* eco1_config_*' PICTURE_PNG=$@ $(ECO_PICTURE_RUN) flow/mlsd_top/eco_picture.tcl)
 
 top-eco1-picture: $(ECO1)/eco_area.png
