@@ -486,8 +486,15 @@ those of the tile's sign-off report in ``build/signoff/mlsd_tile``, on the same 
 Hand-off
 --------
 
-``make handoff`` collects the views of the signed-off layouts into
-``build/handoff/``:
+``make handoff`` collects the views of release 1.1 into
+``build/handoff_1_1/``, and ``make handoff-1.0`` those of release 1.0 into
+``build/handoff_1_0/``. Release 1.1 is the 1.0 top with ECO 1 (run record
+"ECO 1"). Its pins, outline, clock tree and placement are those of release
+1.0, so the outline, pins, power and clocks on this page hold for both. The
+top's GDS, models, netlist and parasitics differ. The timing figures here were
+read on release 1.0. In the timing model check of release 1.1 every port
+figure moved by under 1 ps, apart from APB setup, which fell by 9.3 ps at SS
+and 5.0 ps at FF, out of several nanoseconds. Each folder holds:
 
 .. list-table::
    :header-rows: 1

@@ -181,6 +181,36 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 0
      - 2,661
      - `release_1_0`_
+   * - ECO 1 stage
+     - top
+     - incremental route, 20 nets
+     - +90.5 (flow)
+     - 0
+     - +14.7 (flow)
+     - 0
+     - 0
+     - 2,662
+     - `eco1`_
+   * - ECO 1 whole run beside the 1.0 top
+     - top
+     - killed at 750 s, out of memory
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,662
+     - `eco1`_
+   * - ECO 1 whole run
+     - top
+     - whole run, PASS
+     - +96.4 (sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,662
+     - `eco1`_
 
 The RTL was frozen at commit ``ed2d140``, after the reset selects were built
 from kit cells to close the top's reset crossing. The whole runs above are on
@@ -194,3 +224,4 @@ that RTL, and ``signoff.csv`` holds their recorded figures.
 .. _closure_at_freeze: closure_at_freeze.rst
 .. _tile_under_top_wires: tile_under_top_wires.rst
 .. _release_1_0: release_1_0.rst
+.. _eco1: eco1.rst

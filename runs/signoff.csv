@@ -33,3 +33,21 @@ mlsd_top,setup_slack_ns,0.096477
 mlsd_top,synth_cells,8529
 mlsd_top,timed_endpoints,22643
 mlsd_top,wire_length_um,435839
+mlsd_top_eco1,bench_cycles,4855
+mlsd_top_eco1,bench_latency_cycles,13
+mlsd_top_eco1,bench_symbols_per_cycle,48
+mlsd_top_eco1,bench_warmup_depth,5
+mlsd_top_eco1,cell_area_um2,2662.07
+mlsd_top_eco1,core_area_um2,111229
+mlsd_top_eco1,die_area_um2,112678
+mlsd_top_eco1,excepted_endpoints,3294
+mlsd_top_eco1,exceptions,27
+mlsd_top_eco1,hold_slack_ns,0.014009
+mlsd_top_eco1,latency_depth_adjusted_cycles,12
+mlsd_top_eco1,max_delays_ns,15.9035
+mlsd_top_eco1,period_ns,0.9035
+mlsd_top_eco1,power_mw,179.909
+mlsd_top_eco1,setup_slack_ns,0.096447
+mlsd_top_eco1,synth_cells,8538
+mlsd_top_eco1,timed_endpoints,22643
+mlsd_top_eco1,wire_length_um,436290
