@@ -211,6 +211,36 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 0
      - 2,662
      - `eco1`_
+   * - release 1.1, clean clone
+     - tile
+     - release run, PASS
+     - +62.1 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,740
+     - `release_1_1`_
+   * - release 1.1, clean clone
+     - top 1.0
+     - release run, PASS
+     - +96.5 (sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,661
+     - `release_1_1`_
+   * - release 1.1, clean clone
+     - ECO 1 top
+     - release run, PASS
+     - +96.4 (sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,662
+     - `release_1_1`_
 
 The RTL was frozen at commit ``ed2d140``, after the reset selects were built
 from kit cells to close the top's reset crossing. The whole runs above are on
@@ -225,3 +255,4 @@ that RTL, and ``signoff.csv`` holds their recorded figures.
 .. _tile_under_top_wires: tile_under_top_wires.rst
 .. _release_1_0: release_1_0.rst
 .. _eco1: eco1.rst
+.. _release_1_1: release_1_1.rst
