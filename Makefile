@@ -134,13 +134,13 @@ $(TILE_LEF) $(TILE_LIB_SS) &: $(TILE)/views_ss.md5
 $(TILE_LIB_FF): $(TILE)/views_ff.md5
 	$(call run_stage,$(TILE)/views_ff.log,$(TILE_ENV) VIEW_CORNER=ff $(PNR_RUN) flow/mlsd_tile/views.tcl)
 
-# The drop sources in the sign-off configuration are the floorplan's feed points: tile-sources writes them there, and
+# The drop sources in the sign-off settings are the floorplan's feed points: tile-sources writes them there, and
 # tile-sources-check fails while they differ.
 tile-sources: $(TILE)/2_floorplan.odb
-	python3 flow/lib/drop_sources.py $(TILE)/2_floorplan_feed.txt signoff/mlsd_tile.toml --target tile-sources --update
+	python3 flow/lib/drop_sources.py $(TILE)/2_floorplan_feed.txt signoff/mlsd_tile.common.toml --target tile-sources --update
 
 tile-sources-check: $(TILE)/2_floorplan.odb
-	python3 flow/lib/drop_sources.py $(TILE)/2_floorplan_feed.txt signoff/mlsd_tile.toml --target tile-sources --check
+	python3 flow/lib/drop_sources.py $(TILE)/2_floorplan_feed.txt signoff/mlsd_tile.common.toml --target tile-sources --check
 
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
@@ -162,6 +162,9 @@ clean-tile:
 
 # ECO 1 of mlsd_top on the routed release 1.0 top
 include eco.mk
+
+# the 58 GBd grade: the tile's timing ECO and the ECO 1 top with that tile, at 827.5 ps
+include grade_58gbd.mk
 
 # hand-off views of both levels, and the check of the top's timing models against its layout
 include handoff.mk

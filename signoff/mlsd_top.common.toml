@@ -1,28 +1,8 @@
-# mlsd_top sign-off settings that follow the implementation and hold for release 1.0 and for every ECO of it:
-# modes, the tile, drivers and loads, scan, crossings and the drop sources
+# mlsd_top sign-off settings that follow the implementation and hold for release 1.0, its ECOs and both grades:
+# drivers and loads, scan, crossings and the drop sources
 
 # A top with twelve tiles and about a million fill cells; every tool gets twice its time.
 patience = 2
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mlsd_top/func.sdc"]
-
-[[mode]]
-name = "bypass"
-sdc = ["constraints/mlsd_top/bypass.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mlsd_top/shift.sdc"]
-
-# The tile is hardened on its own and stands here by its abstract, its GDS and its timing views.
-[[macro]]
-name = "mlsd_tile"
-lef = "build/mlsd_tile/mlsd_tile.lef"
-gds = "build/mlsd_tile/6_final.gds"
-lib = { slow = "build/mlsd_tile/mlsd_tile_ss.lib", typical = "build/mlsd_tile/mlsd_tile_tt.lib", fast = "build/mlsd_tile/mlsd_tile_ff.lib" }
-model = ["rtl/mlsd_config_pkg.sv", "rtl/mlsd_bmu.sv", "rtl/mlsd_acs.sv", "rtl/mlsd_merge.sv", "rtl/mlsd_tile.sv"]
 
 # drivers and loads
 # The FFE abuts the west edge and drives the samples with BUFx4. The other inputs come from BUFx2. The decisions

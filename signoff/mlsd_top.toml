@@ -1,4 +1,4 @@
-include = ["signoff/mlsd_top.limits.toml", "signoff/mlsd_top.common.toml"]
+include = ["signoff/mlsd_top.limits.toml", "signoff/mlsd_top.common.toml", "signoff/mlsd_top.standard.toml"]
 design = "designs/mlsd_top.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/mlsd_top.limits.toml", "signoff/mlsd_top.common.toml"]
+include = ["signoff/mlsd_top.limits.toml", "signoff/mlsd_top.common.toml", "signoff/mlsd_top.standard.toml"]
 design = "designs/mlsd_top_eco1.json"
 
 # ECO 1 on the routed release 1.0 top (make top-eco1): six gates in the register bank, the patched RTL synthesized

@@ -1,0 +1,62 @@
+include = ["signoff/mlsd_top_58gbd.limits.toml", "signoff/mlsd_top.common.toml"]
+design = "designs/mlsd_top_58gbd.json"
+
+# The routed ECO 1 top unchanged, with the grade's tile in every slot (make grade-58gbd-top), timed at 827.5 ps.
+# Its netlist is the ECO's, proved against the patched RTL's synthesis.
+[files]
+synth = "build/mlsd_top_eco1/1_synth.v"
+def = "build/mlsd_top_58gbd/6_final.def"
+gds = "build/mlsd_top_58gbd/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlsd_top/func_58gbd.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc = ["constraints/mlsd_top/bypass_58gbd.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlsd_top/shift_58gbd.sdc"]
+
+# The grade's tile, by its abstract, GDS, timing views and its own sign-off run
+[[macro]]
+name = "mlsd_tile"
+lef = "build/mlsd_tile_58gbd/mlsd_tile.lef"
+gds = "build/mlsd_tile_58gbd/6_final.gds"
+lib = { slow = "build/mlsd_tile_58gbd/mlsd_tile_ss.lib", typical = "build/mlsd_tile_58gbd/mlsd_tile_tt.lib", fast = "build/mlsd_tile_58gbd/mlsd_tile_ff.lib" }
+model = ["rtl/mlsd_config_pkg.sv", "rtl/mlsd_bmu.sv", "rtl/mlsd_acs.sv", "rtl/mlsd_merge.sv", "rtl/mlsd_tile.sv"]
+report = "build/signoff/mlsd_tile_58gbd/report.json"
+
+[frozen]
+start = "build/mlsd_top_eco1/6_final.def"
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "the top's own paths meet 827.5 ps as routed, so the ECO 1 top stays as it is and only the tile in its slots changes"
+
+# Nothing of the top changes: no cell or wire.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+# the standard grade's die, 112,678.44 um2, unchanged
+[[goal]]
+figure = "die_area_um2"
+min = 112678.4
+max = 112678.5
