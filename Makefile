@@ -175,6 +175,7 @@ include tests/depth/depth.mk
 include tests/flow/signoff_scripts.mk
 include tests/flow/tile_under_top.mk
 include tests/flow/eco_checks.mk
+include tests/flow/grade_checks.mk
 
 # model
 .PHONY: model-check
@@ -223,13 +224,24 @@ ci-early:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --early $(TILE)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_tile.early
 	$(SIGNOFF_RUN) signoff/mlsd_top.toml --early $(TOP)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_top.early
 
-# Whole sign-off of every level from the sources, the tile first since the tops read its run, then the release 1.0
-# top and its ECO 1, and the project's own scripts on each for what the command does not measure. The two tops are
-# signed off one after the other: side by side they ran out of memory.
-signoff:
+# Whole sign-off of every level of both grades from the sources: the standard grade's tile first, since the tops read
+# its run, then the release 1.0 top and its ECO 1, then the 58 GBd grade's tile and top; and the project's own scripts
+# on each for what the command does not measure. The tops are signed off one after the other: side by side two of
+# them ran out of memory.
+.PHONY: signoff-standard signoff-58gbd
+
+signoff: signoff-standard signoff-58gbd
+
+signoff-standard:
 	$(MAKE) tile top top-eco1
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_RUN) signoff/mlsd_top.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_RUN) signoff/mlsd_top_eco1.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) checks depth-check unit-tests tile-clock-check signoff-scripts tile-under-top model-check-handoff
 	$(MAKE) eco1-checks
+
+signoff-58gbd:
+	$(MAKE) grade-58gbd
+	$(SIGNOFF_RUN) signoff/mlsd_tile_58gbd.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_RUN) signoff/mlsd_top_58gbd.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) grade-58gbd-checks

@@ -4,9 +4,10 @@
 
 G58_TILE := $(BUILD)/mlsd_tile_58gbd
 G58_TOP := $(BUILD)/mlsd_top_58gbd
-G58_TILE_SDC := constraints/mlsd_tile/mlsd_tile_58gbd.sdc $(TILE_SDC)
-G58_TOP_SDC := constraints/mlsd_top/func_58gbd.sdc constraints/mlsd_top/bypass_58gbd.sdc \
-	constraints/mlsd_top/shift_58gbd.sdc constraints/mlsd_top/mlsd_top_58gbd.sdc constraints/mlsd_top/mlsd_top.sdc
+G58_SDC_DIR := $(BUILD)/constraints_58gbd
+G58_TILE_SDC := constraints/mlsd_tile/mlsd_tile_58gbd.sdc $(G58_SDC_DIR)/mlsd_tile/mlsd_tile.sdc
+G58_TOP_SDC := $(foreach mode,func bypass shift,constraints/mlsd_top/$(mode)_58gbd.sdc $(G58_SDC_DIR)/mlsd_top/$(mode).sdc) \
+	$(G58_SDC_DIR)/mlsd_top/mlsd_top.sdc
 G58_TILE_SETUP := $(TILE_SETUP) flow/lib/asap7_slvt.tcl
 
 G58_TILE_LEF := $(G58_TILE)/mlsd_tile.lef
@@ -20,7 +21,28 @@ G58_TILE_VIEWS := $(G58_TILE_LEF) $(G58_TILE_LIB_SS) $(G58_TILE_LIB_FF)
 G58_TILE_ENV := TILE_LEF=$(G58_TILE_LEF) TILE_LIB_SS=$(G58_TILE_LIB_SS) TILE_LIB_FF=$(G58_TILE_LIB_FF) \
 	TILE_LIB_TT=$(G58_TILE_LIB_TT)
 
-.PHONY: grade-58gbd grade-58gbd-tile grade-58gbd-tile-views grade-58gbd-top grade-58gbd-top-views \
+# constraints
+# The standard grade's files with the functional period line changed and a first line that says so. Each rule
+# fails unless exactly that one line changed.
+$(G58_SDC_DIR)/mlsd_tile/mlsd_tile.sdc: constraints/mlsd_tile/mlsd_tile.sdc
+	@mkdir -p $(@D)
+	@{ echo "# Written by make from $<, with the 58 GBd grade's functional period"; \
+		sed -E 's/^(    set period) 903\.5$$/\1 827.5/' $<; } > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" = 2 || { echo "$<: no single functional period of 903.5 ps"; exit 1; }
+	@mv $@.new $@
+
+$(G58_SDC_DIR)/mlsd_top/mlsd_top.sdc: constraints/mlsd_top/mlsd_top.sdc
+	@mkdir -p $(@D)
+	@{ echo "# Written by make from $<, with the 58 GBd grade's functional period"; \
+		sed -E 's/^(set core_period .* : )903\.5(\}\])$$/\1827.5\2/' $<; } > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" = 2 || { echo "$<: no single functional period of 903.5 ps"; exit 1; }
+	@mv $@.new $@
+
+$(G58_SDC_DIR)/mlsd_top/%.sdc: constraints/mlsd_top/%.sdc
+	@mkdir -p $(@D)
+	@{ echo "# Written by make from $<, unchanged"; cat $<; } > $@
+
+.PHONY: grade-58gbd-constraints grade-58gbd grade-58gbd-tile grade-58gbd-tile-views grade-58gbd-top grade-58gbd-top-views \
 	grade-58gbd-timing clean-grade-58gbd
 
 # tile ECO on the routed standard tile: swaps, then timing at SS and FF on extracted wires
@@ -133,13 +155,21 @@ $(G58_TOP)/timing/%.log: $(G58_TOP)/6_final.odb $(G58_TILE_VIEWS) flow/mlsd_top/
 		TIMING_SDC=constraints/mlsd_top/$(mode)_58gbd.sdc TIMING_REPORT=$(basename $@).rpt $(PNR_RUN) flow/mlsd_top/mode_timing.tcl)
 	@grep -E '^($(mode) $(corner):|[a-z_]+ +(max|min) )' $(basename $@).run > $@
 
+# classes of the tile's failing setup paths at SS, before and after the ECO
+$(G58_TILE)/timing/classes_%.txt: $(G58_TILE)/6_final.odb flow/mlsd_tile/path_classes.tcl $(G58_TILE_SETUP) $(G58_TILE_SDC)
+	@mkdir -p $(@D)
+	$(call run_stage,$(basename $@).run,FLOW_THREADS=$(CHECK_THREADS) TIMING_DB=$(G58_TILE_DB_$*) TIMING_SPEF=$(G58_TILE_SPEF_$*) \
+		TIMING_SDC=constraints/mlsd_tile/mlsd_tile_58gbd.sdc $(PNR_RUN) flow/mlsd_tile/path_classes.tcl)
+	@sed -n '/^class /,$$p' $(basename $@).run > $@
+
+grade-58gbd-constraints: $(G58_TILE_SDC) $(G58_TOP_SDC)
 grade-58gbd-tile: $(G58_TILE_GDS) $(G58_TILE_VIEWS) $(G58_TILE_LIB_TT) $(G58_TILE)/6_final.png
 grade-58gbd-tile-views: $(G58_TILE_VIEWS) $(G58_TILE_LIB_TT)
 grade-58gbd-top: $(G58_TOP)/6_final.gds
 grade-58gbd-top-views: $(G58_VIEW_FILES)
-grade-58gbd-timing: $(G58_TIMING_TILE) $(G58_TIMING_TOP)
+grade-58gbd-timing: $(G58_TIMING_TILE) $(G58_TIMING_TOP) $(G58_TILE)/timing/classes_before.txt $(G58_TILE)/timing/classes_after.txt
 	@cat $^
-grade-58gbd: grade-58gbd-tile grade-58gbd-top grade-58gbd-top-views
+grade-58gbd: grade-58gbd-constraints grade-58gbd-tile grade-58gbd-top grade-58gbd-top-views
 
 clean-grade-58gbd:
 	rm -rf $(G58_TILE) $(G58_TOP)

@@ -1,5 +1,5 @@
-# mlsd_top of the 58 GBd grade in functional operation: bypass is left live, so its gating checks and select
-# paths are timed
+# mlsd_top of the 58 GBd grade in functional operation
+# make writes the standard grade's constraints into build/constraints_58gbd with the functional period of core_clk
+# at 827.5 ps and nothing else changed. The sample and decision budgets are absolute and stay 360 and 450 ps.
 
-set mode func
-source [file join [file dirname [info script]] mlsd_top_58gbd.sdc]
+source [file join [file dirname [info script]] .. .. build constraints_58gbd mlsd_top func.sdc]
