@@ -191,7 +191,8 @@ unit-tests:
 # continuous integration
 # The RTL is frozen, so CI judges function at both levels: each level's bench, coverage and mutants (the tile's
 # draw is its own) and the tile clock check, then the flow of both levels through routing, the ECO 1 stage on the
-# routed top, and the checks of what they built, the ECO's flow gate and equivalence among them. The top's mutants
+# routed top, the 58 GBd grade's tile ECO, and the checks of what they built, the flow gate and equivalence of both
+# ECOs among them. The top's mutants
 # take longest, so the tile's function and the layouts with their checks run beside them. Sign-off's early run
 # judges each level's constraints and taps on its placed database. The ECO's bench, coverage and mutants run in
 # make signoff.
@@ -217,8 +218,8 @@ ci-tile:
 
 # The tile's views and insertion report feed the top's stages, so the levels are laid out one after the other.
 ci-layouts:
-	$(MAKE) -j 1 tile top top-eco1-src top-eco1-route
-	$(MAKE) -j 1 ci-early ci-flow-checks checks depth-check eco1-ci
+	$(MAKE) -j 1 tile top top-eco1-src top-eco1-route grade-58gbd-constraints grade-58gbd-tile
+	$(MAKE) -j 1 ci-early ci-flow-checks checks depth-check eco1-ci grade-58gbd-ci
 
 ci-early:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --early $(TILE)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_tile.early

@@ -5,17 +5,31 @@
 PYTHON ?= python3
 
 # release
-# The rules below build release 1.0 from the routed top of build/mlsd_top. Release 1.1 is the same hand-off of the
-# ECO 1 top, made by the same rules in a make of their own with these variables set on its command line.
+# The rules below build release 1.0 from the routed top of build/mlsd_top. Release 1.1 and the 58 GBd grade are the
+# same hand-off of other tops, made by the same rules in a make of their own with these variables set on its command
+# line. HANDOFF_GRADE is the ending of the grade's constraint files, and HANDOFF_TILE_ENV points the top's sessions at
+# the grade's tile views.
 HANDOFF := $(BUILD)/handoff_1_0
 HANDOFF_WORK := $(BUILD)/handoff_1_0_work
 HANDOFF_TOP := $(TOP)
+HANDOFF_TILE := $(TILE)
+HANDOFF_SLICES_BUILD := $(TILE)
+HANDOFF_GRADE :=
+HANDOFF_TILE_ENV :=
 HANDOFF_RELEASE := release 1.0
-HANDOFF_ENV = BUILD_DIR=$(HANDOFF_TOP) TILE_INSERTION=$(TILE_INSERTION)
+HANDOFF_ENV = BUILD_DIR=$(HANDOFF_TOP) TILE_INSERTION=$(TILE_INSERTION)$(if $(HANDOFF_TILE_ENV), $(HANDOFF_TILE_ENV))
 
 HANDOFF_1_1_DIR := $(BUILD)/handoff_1_1
 HANDOFF_1_1 = HANDOFF=$(HANDOFF_1_1_DIR) HANDOFF_WORK=$(HANDOFF_1_1_DIR)_work HANDOFF_TOP=$(ECO1) \
 	HANDOFF_RELEASE='release 1.1: mlsd_top ECO 1 on release 1.0'
+
+# The grade's tile takes the standard tile's placement, so its slices are reported from a folder that holds the
+# grade's final database beside the standard tile's slice assignment.
+HANDOFF_58GBD_DIR := $(BUILD)/handoff_58gbd
+HANDOFF_58GBD = HANDOFF=$(HANDOFF_58GBD_DIR) HANDOFF_WORK=$(HANDOFF_58GBD_DIR)_work HANDOFF_TOP=$(G58_TOP) \
+	HANDOFF_TILE=$(G58_TILE) HANDOFF_SLICES_BUILD=$(HANDOFF_58GBD_DIR)_work/tile HANDOFF_GRADE=_58gbd \
+	HANDOFF_TILE_ENV='$(G58_TILE_ENV)' \
+	HANDOFF_RELEASE="58 GBd grade at 827.5 ps: release 1.1's top with the tile's timing ECO"
 
 HANDOFF_MODES := func bypass shift
 HANDOFF_LIBS := lib/mlsd_top_ss.lib lib/mlsd_top_ff.lib lib/mlsd_tile_ss.lib lib/mlsd_tile_tt.lib lib/mlsd_tile_ff.lib
@@ -24,12 +38,15 @@ HANDOFF_FILES := gds/mlsd_top.gds gds/mlsd_tile.gds lef/mlsd_top.lef lef/mlsd_ti
 	spef/mlsd_top_ss.spef spef/mlsd_top_ff.spef spef/mlsd_tile_ss.spef spef/mlsd_tile_ff.spef \
 	$(foreach mode,$(HANDOFF_MODES),sdc/mlsd_top_$(mode).sdc) slices/slices.tcl slices/placement.rpt
 
-.PHONY: handoff handoff-1.0 handoff-release model-check-handoff model-check-handoff-cases
+.PHONY: handoff handoff-1.0 handoff-58gbd handoff-release model-check-handoff model-check-handoff-cases
 
 handoff:
 	@$(MAKE) -j 1 handoff-release $(HANDOFF_1_1)
 
 handoff-1.0: handoff-release
+
+handoff-58gbd:
+	@$(MAKE) -j 1 handoff-release $(HANDOFF_58GBD)
 
 handoff-release: $(HANDOFF)/MANIFEST
 
@@ -39,34 +56,34 @@ handoff_copy = @mkdir -p $(@D) && cp $(1) $@
 
 $(HANDOFF)/gds/mlsd_top.gds: $(HANDOFF_TOP)/6_final.gds
 	$(call handoff_copy,$<)
-$(HANDOFF)/gds/mlsd_tile.gds: $(TILE_GDS)
+$(HANDOFF)/gds/mlsd_tile.gds: $(HANDOFF_TILE)/6_final.gds
 	$(call handoff_copy,$<)
 $(HANDOFF)/lef/mlsd_top.lef: $(HANDOFF_TOP)/views/mlsd_top.lef
 	$(call handoff_copy,$<)
-$(HANDOFF)/lef/mlsd_tile.lef: $(TILE_LEF)
+$(HANDOFF)/lef/mlsd_tile.lef: $(HANDOFF_TILE)/mlsd_tile.lef
 	$(call handoff_copy,$<)
 $(HANDOFF)/lib/mlsd_top_ss.lib: $(HANDOFF_TOP)/views/mlsd_top_ss.lib
 	$(call handoff_copy,$<)
 $(HANDOFF)/lib/mlsd_top_ff.lib: $(HANDOFF_TOP)/views/mlsd_top_ff.lib
 	$(call handoff_copy,$<)
-$(HANDOFF)/lib/mlsd_tile_ss.lib: $(TILE_LIB_SS)
+$(HANDOFF)/lib/mlsd_tile_ss.lib: $(HANDOFF_TILE)/mlsd_tile_ss.lib
 	$(call handoff_copy,$<)
-$(HANDOFF)/lib/mlsd_tile_tt.lib: $(TILE_LIB_TT)
+$(HANDOFF)/lib/mlsd_tile_tt.lib: $(HANDOFF_TILE)/mlsd_tile_tt.lib
 	$(call handoff_copy,$<)
-$(HANDOFF)/lib/mlsd_tile_ff.lib: $(TILE_LIB_FF)
+$(HANDOFF)/lib/mlsd_tile_ff.lib: $(HANDOFF_TILE)/mlsd_tile_ff.lib
 	$(call handoff_copy,$<)
 $(HANDOFF)/netlist/mlsd_top.v: $(HANDOFF_TOP)/6_final.v
 	$(call handoff_copy,$<)
-$(HANDOFF)/netlist/mlsd_tile.v: $(TILE)/6_final.v
+$(HANDOFF)/netlist/mlsd_tile.v: $(HANDOFF_TILE)/6_final.v
 	$(call handoff_copy,$<)
 $(HANDOFF)/spef/mlsd_top_ss.spef: $(HANDOFF_TOP)/views/mlsd_top.spef
 	$(call handoff_copy,$<)
 $(HANDOFF)/spef/mlsd_top_ff.spef: $(HANDOFF_TOP)/views/mlsd_top_ff.lib
 	$(call handoff_copy,$(HANDOFF_TOP)/views_ff.spef)
-$(HANDOFF)/spef/mlsd_tile_ss.spef: $(TILE_LIB_SS)
-	$(call handoff_copy,$(TILE)/views_ss.spef)
-$(HANDOFF)/spef/mlsd_tile_ff.spef: $(TILE_LIB_FF)
-	$(call handoff_copy,$(TILE)/views_ff.spef)
+$(HANDOFF)/spef/mlsd_tile_ss.spef: $(HANDOFF_TILE)/mlsd_tile_ss.lib
+	$(call handoff_copy,$(HANDOFF_TILE)/views_ss.spef)
+$(HANDOFF)/spef/mlsd_tile_ff.spef: $(HANDOFF_TILE)/mlsd_tile_ff.lib
+	$(call handoff_copy,$(HANDOFF_TILE)/views_ff.spef)
 # The slice script with the column procedures that it takes from the tile's setup, so that it runs on its own
 $(HANDOFF)/slices/slices.tcl: flow/mlsd_tile/slices.tcl flow/mlsd_tile/setup.tcl
 	@mkdir -p $(@D)
@@ -80,23 +97,27 @@ $(HANDOFF)/slices/slices.tcl: flow/mlsd_tile/slices.tcl flow/mlsd_tile/setup.tcl
 # constraints of each mode
 # The mode's constraints are read on the routed top and written out whole, with the port budgets resolved to their
 # reference registers, so that the files need neither the sign-off installation nor the project.
-HANDOFF_SDC_INPUTS := constraints/mlsd_top/mlsd_top.sdc flow/handoff/constraints.tcl $(HANDOFF_TOP)/6_final.odb \
-	$(HANDOFF_TOP)/views/mlsd_top.spef $(HANDOFF_TOP)/views/mlsd_top_ff.lib $(TILE_VIEWS) $(TOP_SETUP)
+HANDOFF_SDC_INPUTS := constraints/mlsd_top/mlsd_top.sdc $(if $(HANDOFF_GRADE),$(G58_TOP_SDC)) \
+	flow/handoff/constraints.tcl $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/views/mlsd_top.spef \
+	$(HANDOFF_TOP)/views/mlsd_top_ff.lib $(addprefix $(HANDOFF_TILE)/,mlsd_tile.lef mlsd_tile_ss.lib mlsd_tile_ff.lib) $(TOP_SETUP)
 
-$(HANDOFF)/sdc/mlsd_top_%.sdc: constraints/mlsd_top/%.sdc $(HANDOFF_SDC_INPUTS)
+$(HANDOFF)/sdc/mlsd_top_%.sdc: constraints/mlsd_top/%$(HANDOFF_GRADE).sdc $(HANDOFF_SDC_INPUTS)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call run_stage,$(HANDOFF_WORK)/sdc_$*.log,$(HANDOFF_ENV) FLOW_THREADS=$(CHECK_THREADS) HANDOFF_MODE=$* \
+	$(call run_stage,$(HANDOFF_WORK)/sdc_$*.log,$(HANDOFF_ENV) FLOW_THREADS=$(CHECK_THREADS) HANDOFF_MODE=$*$(HANDOFF_GRADE) \
 		HANDOFF_SPEF_SS=$(HANDOFF_TOP)/views/mlsd_top.spef HANDOFF_SPEF_FF=$(HANDOFF_TOP)/views_ff.spef HANDOFF_SDC=$@ \
 		$(TIMING_RUN) flow/handoff/constraints.tcl)
 	@! grep -n '^ *source\b' $@
 
 # bit slices on the routed tile, held to their columns and rows by the project's slice check
-$(HANDOFF)/slices/placement.rpt: $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/3_place.odb $(TILE_SETUP) \
+$(HANDOFF)/slices/placement.rpt: $(HANDOFF_TILE)/6_final.odb $(HANDOFF_TILE)/6_final.def $(TILE)/3_place.odb $(TILE_SETUP) \
 		flow/handoff/slices_report.tcl tests/flow/check_slices.py
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call run_stage,$(HANDOFF_WORK)/slices.log,$(TILE_ENV) FLOW_THREADS=$(CHECK_THREADS) HANDOFF_SLICES_REPORT=$@ \
+	$(if $(filter-out $(HANDOFF_TILE),$(HANDOFF_SLICES_BUILD)),@mkdir -p $(HANDOFF_SLICES_BUILD) && \
+		ln -sfn $(abspath $(HANDOFF_TILE)/6_final.odb) $(HANDOFF_SLICES_BUILD)/6_final.odb && \
+		ln -sfn $(abspath $(TILE)/3_place_slices.rpt) $(HANDOFF_SLICES_BUILD)/3_place_slices.rpt)
+	$(call run_stage,$(HANDOFF_WORK)/slices.log,BUILD_DIR=$(HANDOFF_SLICES_BUILD) FLOW_THREADS=$(CHECK_THREADS) HANDOFF_SLICES_REPORT=$@ \
 		$(TIMING_RUN) flow/handoff/slices_report.tcl)
-	$(PYTHON) tests/flow/check_slices.py --report $@ --def $(TILE)/6_final.def
+	$(PYTHON) tests/flow/check_slices.py --report $@ --def $(HANDOFF_TILE)/6_final.def
 
 # corners of the timing views: each header, and each corner's delays against the next slower one's
 HANDOFF_VIEWS_CHECK := $(HANDOFF_WORK)/views_check.log

@@ -27,11 +27,11 @@ check-floorplan-top:
 
 # bit slices of the tile
 check-slices:
-	@$(PYTHON) tests/flow/check_slices.py
+	@$(PYTHON) tests/flow/check_slices.py $(if $(TILE_DEF),--def $(TILE_DEF))
 
 # SLVT share, overall or of the tile alone
 check-vt:
-	@$(PYTHON) tests/flow/check_vt.py $(if $(TOP_DEF),--top-def $(TOP_DEF))
+	@$(PYTHON) tests/flow/check_vt.py $(if $(TILE_DEF),--tile-def $(TILE_DEF)) $(if $(TOP_DEF),--top-def $(TOP_DEF))
 
 check-vt-tile:
 	@$(PYTHON) tests/flow/check_vt.py --tile-only

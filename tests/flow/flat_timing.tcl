@@ -1,6 +1,7 @@
 # Flat timing of the top with its twelve tiles, from each level's final netlist and parasitics
 
 source flow/lib/asap7.tcl
+source tests/flow/kit_vt.tcl
 set_thread_count $::env(FLAT_THREADS)
 
 set tile_netlist $::env(FLAT_TILE_NETLIST)
@@ -32,6 +33,10 @@ proc fail {message} {
 # delays, which hides hold misses. The tiles keep their hierarchy, because a block's parasitics are read under its
 # instance name. Linking makes each tile a module of its own (mlsd_tile_u_tile_1 and so on).
 read_kit $corner
+if {[netlists_hold_slvt [list $tile_netlist $top_netlist]]} {
+    read_lef $kit_slvt_lef
+    read_kit_slvt_liberty $corner
+}
 read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design -hier mlsd_top

@@ -2,6 +2,7 @@
 # routes. One line an item, read by flow_gate.py.
 
 source flow/lib/asap7.tcl
+source tests/flow/kit_vt.tcl
 set_thread_count $::env(GATE_THREADS)
 
 read_kit ss
@@ -10,6 +11,10 @@ if {$::env(GATE_BLOCK_LEF) ne ""} {
     read_liberty $::env(GATE_BLOCK_LIB)
 }
 read_db $::env(GATE_DB)
+if {[block_holds_slvt]} {
+    read_kit_slvt_liberty ss
+}
+check_liberty_views
 set ::clock_tree_built 1
 read_sdc $::env(GATE_SDC)
 set block [ord::get_db_block]

@@ -8,11 +8,22 @@ include tools/scan.mk
 PYTHON ?= python3
 VERIFY := $(BUILD)/verify
 
-# The top that the checks read, with its RTL. A make of another top's checks (the ECO's) sets these on its command
-# line, together with VERIFY.
+# SLVT cells
+# A netlist that holds SLVT cells (the 58 GBd grade's tile) needs the kit's SLVT views beside the LVT ones. They are
+# added only then, so that an LVT netlist is checked exactly as before.
+SLVT_LIBERTY := $(shell echo 'source flow/lib/asap7.tcl; source flow/lib/asap7_slvt.tcl; puts [kit_slvt_liberty ss]' | FLOW_HOME=$(FLOW_HOME) tclsh)
+
+# $(call holds_slvt,FILES): a shell test, true where a file holds an SLVT cell
+holds_slvt = grep -q -E '\w_ASAP7_75t_SL\s' $(1)
+
+# The top and tile that the checks read, with their RTL, and the ending of the constraint files of the grade (empty
+# for the standard grade). A make of another top's or grade's checks sets these on its command line, together with
+# VERIFY.
 CHECK_TOP := $(TOP)
 CHECK_TOP_RTL := $(TOP_RTL)
+CHECK_TILE := $(TILE)
 CHECK_TILE_RTL := $(TILE_RTL)
+CHECK_GRADE :=
 
 .PHONY: ci-flow-checks signoff-scripts signoff-scripts-cases equiv equiv-tile equiv-top equiv-cases equiv-case-tile equiv-case-top
 
@@ -25,7 +36,7 @@ signoff-scripts-cases: flow-gate-cases equiv-cases scan-shift-cases flat-timing-
 # Each level's last netlist against its RTL, in functional mode: scan_en (and scan_mode at the top) held low, the
 # scan outputs taken off both sides. At the top the tiles are black boxes compared at their pins, since each tile
 # has its own proof.
-EQUIV_NETLIST_tile := $(TILE)/6_final.v
+EQUIV_NETLIST_tile := $(CHECK_TILE)/6_final.v
 EQUIV_CLOCKS_tile := clk
 EQUIV_CONSTANTS_tile := scan_en: 0
 EQUIV_BOXES_tile :=
@@ -45,6 +56,7 @@ EQUIV_RTL_top := $(call equiv_top_rtl,$(CHECK_TOP_RTL),$(CHECK_TILE_RTL))
 # bad case, then the proof
 equiv_level = rm -rf $(2) && mkdir -p $(2)/in && \
 	$(PYTHON) tests/flow/netlist_edit.py $(EQUIV_NETLIST_$(1)) $(2)/in/net.v --strip --remove-outputs mlsd_$(1) scan_out $(3) && \
+	{ ! $(call holds_slvt,$(2)/in/net.v) || export EQUIV_LIBS="$$EQUIV_LIBS $(SLVT_LIBERTY)"; } && \
 	$(call equiv_check,$(2),mlsd_$(1),$(EQUIV_CLOCKS_$(1)),$(EQUIV_CONSTANTS_$(1)),$(EQUIV_BOXES_$(1)),$(EQUIV_RTL_$(1)))
 
 equiv: equiv-tile equiv-top
@@ -67,7 +79,7 @@ equiv-case-tile equiv-case-top: equiv-case-%:
 # of its own, and they run one after another.
 FLAT_DIR := $(VERIFY)/flat_timing
 FLAT_MODES := func bypass shift
-FLAT_INPUTS = FLAT_THREADS=$(CHECK_THREADS) FLAT_TILE_NETLIST=$(TILE)/6_final.v FLAT_TILE_SPEF=$(TILE)/6_final.spef \
+FLAT_INPUTS = FLAT_THREADS=$(CHECK_THREADS) FLAT_TILE_NETLIST=$(CHECK_TILE)/6_final.v FLAT_TILE_SPEF=$(CHECK_TILE)/6_final.spef \
 	FLAT_TOP_NETLIST=$(CHECK_TOP)/6_final.v FLAT_TOP_SPEF=$(CHECK_TOP)/6_final.spef
 
 # $(call flat_session,MODE,CORNER,SDC,FOLDER)
@@ -79,7 +91,7 @@ flat_session = mkdir -p $(4) && env $(FLAT_INPUTS) FLAT_MODE=$(1) FLAT_CORNER=$(
 flat-timing:
 	@failed=; for mode in $(FLAT_MODES); do for corner in ss ff; do \
 		folder=$(FLAT_DIR)/$$mode/$$corner; start=$$(date +%s); status=0; \
-		$(call flat_session,$$mode,$$corner,constraints/mlsd_top/$$mode.sdc,$$folder) || status=$$?; \
+		$(call flat_session,$$mode,$$corner,constraints/mlsd_top/$${mode}$(CHECK_GRADE).sdc,$$folder) || status=$$?; \
 		grep -E "^($$mode $$corner:|FAIL|no parasitics|  (un)?clocked)" $$folder/run.log; \
 		if [ $$status -eq 0 ] && grep -q '^FLAT PASS' $$folder/run.log; then \
 			echo "$$mode $$corner: passed in $$(( $$(date +%s) - start )) s"; \
@@ -118,13 +130,15 @@ SCAN_BENCH := tests/scan/mlsd_scan_shift_tb.sv
 # $(call scan_netlists,FOLDER,TOP EDIT): netlist copies without fill and taps, an edit of the top's for a bad case,
 # the cell models and the patterns
 scan_netlists = rm -rf $(1) && mkdir -p $(1) && \
-	$(PYTHON) tests/flow/netlist_edit.py $(TILE)/6_final.v $(1)/tile.v --strip && \
+	$(PYTHON) tests/flow/netlist_edit.py $(CHECK_TILE)/6_final.v $(1)/tile.v --strip && \
 	$(PYTHON) tests/flow/netlist_edit.py $(CHECK_TOP)/6_final.v $(1)/top.v --strip $(2) && \
-	$(SCAN_TOOL) models --kit-models $(SCAN_KIT_MODELS) --output $(1)/cells.v && \
+	$(SCAN_TOOL) models --kit-models $(SCAN_KIT_MODELS) --suffix L $$($(call holds_slvt,$(1)/tile.v $(1)/top.v) && echo SL) \
+		--output $(1)/cells.v && \
 	$(SCAN_TOOL) patterns --chains $(SCAN_CHAINS) --output $(1)/patterns.mem
 
 # $(call scan_trace,FOLDER)
-scan_trace = $(SCAN_TOOL) trace --top-netlist $(1)/top.v --block-netlist $(1)/tile.v --liberty $(SCAN_LIBERTY) \
+scan_trace = $(SCAN_TOOL) trace --top-netlist $(1)/top.v --block-netlist $(1)/tile.v \
+	--liberty $(SCAN_LIBERTY) $$($(call holds_slvt,$(1)/tile.v $(1)/top.v) && echo $(SLVT_LIBERTY)) \
 	--chains $(SCAN_CHAINS) --output $(1)/expected.json
 
 # $(call scan_run,FOLDER,EXPECTED): the shift, then what came out against what went in
@@ -168,7 +182,7 @@ GATE_SDC_tile := constraints/mlsd_tile/mlsd_tile.sdc
 GATE_SDC_top := constraints/mlsd_top/func.sdc
 GATE_BLOCK_tile := GATE_BLOCK_LEF= GATE_BLOCK_LIB=
 GATE_BLOCK_top = GATE_BLOCK_LEF=$(TILE_LEF) GATE_BLOCK_LIB=$(TILE_LIB_SS)
-GATE_BUILD_tile := $(TILE)
+GATE_BUILD_tile := $(CHECK_TILE)
 GATE_BUILD_top := $(CHECK_TOP)
 
 # The gate takes the router's last report from the level's folder by its stage names. A top whose last stage writes
@@ -196,7 +210,7 @@ GATE_CASE := $(GATE_DIR)/case_tile
 
 flow-gate-cases:
 	@rm -rf $(GATE_CASE) && mkdir -p $(GATE_CASE)
-	@sed -E -f tests/cases/flow_gate/tile_negative_setup.sed $(TILE)/6_final.log > $(GATE_CASE)/6_final.log
+	@sed -E -f tests/cases/flow_gate/tile_negative_setup.sed $(CHECK_TILE)/6_final.log > $(GATE_CASE)/6_final.log
 	@cp tests/cases/flow_gate/tile_route_drc.rpt $(GATE_CASE)/5_route_drc.rpt
 	@$(call gate_query,tile,tests/cases/flow_gate/tile_clock_only.sdc,$(GATE_CASE)/query.log)
 	@status=0; $(PYTHON) tests/flow/flow_gate.py mlsd_tile --build $(GATE_CASE) --query-log $(GATE_CASE)/query.log \

@@ -1,6 +1,7 @@
 # Flat timing of the top and its twelve tiles at one corner, with a tile's parasitics chosen for each instance
 
 source flow/lib/asap7.tcl
+source tests/flow/kit_vt.tcl
 set_thread_count $::env(UNDER_TOP_THREADS)
 
 set corner $::env(UNDER_TOP_CORNER)
@@ -27,6 +28,10 @@ foreach file [concat $tile_netlist $tile_spef $top_netlist $top_spef $sdc [dict 
 # design
 # The tiles keep their hierarchy, so that each tile's parasitics are read under its instance name.
 read_kit $corner
+if {[netlists_hold_slvt [list $tile_netlist $top_netlist]]} {
+    read_lef $kit_slvt_lef
+    read_kit_slvt_liberty $corner
+}
 read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design -hier mlsd_top

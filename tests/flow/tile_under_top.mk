@@ -6,11 +6,17 @@ PYTHON ?= python3
 UNDER_TOP_DIR := $(BUILD)/verify/tile_under_top
 UNDER_TOP_CASES := tests/cases/tile_under_top
 
+# The tile and the grade's constraints, in place of the standard tile and its own, for another grade's checks
+UNDER_TOP_TILE := $(TILE)
+UNDER_TOP_GRADE :=
+UNDER_TOP_TILE_SDC :=
+
 # $(call under_top,FOLDER,TOP DATABASE,MORE OPTIONS)
 under_top = $(PYTHON) tests/flow/tile_under_top.py --run '$(TIMING_RUN)' --threads $(CHECK_THREADS) --out $(1) \
-	--top-db $(2) --tile-db $(TILE)/6_final.odb --tile-lef $(TILE)/mlsd_tile.lef \
-	--tile-netlist $(TILE)/6_final.v --tile-spef $(TILE)/6_final.spef \
-	--top-netlist $(TOP)/6_final.v --top-spef $(TOP)/6_final.spef --top-sdc constraints/mlsd_top/func.sdc $(3)
+	--top-db $(2) --tile-db $(UNDER_TOP_TILE)/6_final.odb --tile-lef $(UNDER_TOP_TILE)/mlsd_tile.lef \
+	--tile-netlist $(UNDER_TOP_TILE)/6_final.v --tile-spef $(UNDER_TOP_TILE)/6_final.spef \
+	--top-netlist $(TOP)/6_final.v --top-spef $(TOP)/6_final.spef --top-sdc constraints/mlsd_top/func$(UNDER_TOP_GRADE).sdc \
+	$(if $(UNDER_TOP_TILE_SDC),--tile-sdc $(UNDER_TOP_TILE_SDC)) $(3)
 
 .PHONY: tile-under-top tile-under-top-cases
 

@@ -10,6 +10,7 @@ set tile_db $::env(UNDER_TOP_TILE_DB)
 
 set tile_corners $corner
 source flow/mlsd_tile/setup.tcl
+source tests/flow/kit_vt.tcl
 set_thread_count $::env(UNDER_TOP_THREADS)
 if {$::env(UNDER_TOP_TILE_SDC) ne ""} {
     set sdc_file $::env(UNDER_TOP_TILE_SDC)
@@ -21,6 +22,10 @@ foreach file [concat $tile_db $shapes_file $sdc_file] {
 }
 
 read_db $tile_db
+if {[block_holds_slvt]} {
+    read_kit_slvt_liberty $tile_corners
+}
+check_liberty_views
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_kit_rc

@@ -313,8 +313,8 @@ def trace(top_netlist, block_netlist, liberty, top_name, chains):
 
 # cell models
 
-def write_models(kit_dir, output, suffix):
-    """The kit's cell models for the flow's cells: each primitive once, the cell names of the Vt that the netlists
+def write_models(kit_dir, output, suffixes):
+    """The kit's cell models for the flow's cells: each primitive once, the cell names of every Vt that the netlists
     use, and 10 ps from clock to flop output. Every cell is zero-delay otherwise, and a flop output that changed in
     the same instant as the clock could reach a flop whose clock comes later through more buffers of the tree."""
     text = ""
@@ -332,12 +332,16 @@ def write_models(kit_dir, output, suffix):
         return match.group(0)
 
     text = re.sub(r"\bprimitive\s+(\w+).*?\bendprimitive\b", first_only, text, flags=re.S)
-    text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text)
     text, count = re.subn(r"\bbuf \((QN?), (int_fwire_IQN?)\);", r"buf #0.01 (\1, \2);", text)
     if not count:
         raise CheckError("no flop output found in the cell models")
+
+    # The cells of a further Vt are the same models under their own names, after the primitives they share.
+    cells = re.sub(r"\bprimitive\s+(\w+).*?\bendprimitive\b", "", text, flags=re.S)
     with open(output, "w") as handle:
-        handle.write(text)
+        handle.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffixes[0]}", text))
+        for suffix in suffixes[1:]:
+            handle.write("\n" + re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", cells))
 
 
 # patterns and comparison
@@ -400,7 +404,7 @@ def main():
     trace_parser.add_argument("--output", required=True)
     model_parser = commands.add_parser("models", help="the cell models that the simulator reads")
     model_parser.add_argument("--kit-models", required=True)
-    model_parser.add_argument("--suffix", default="L")
+    model_parser.add_argument("--suffix", nargs="+", default=["L"], help="Vt suffixes of the cell names")
     model_parser.add_argument("--output", required=True)
     pattern_parser = commands.add_parser("patterns", help="the bits that the testbench shifts in")
     pattern_parser.add_argument("--chains", type=int, required=True)
