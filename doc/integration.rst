@@ -530,3 +530,84 @@ and 5.0 ps at FF, out of several nanoseconds. Each folder holds:
 
 For flat analysis of one instance, the tile's parasitics are read under each
 of the twelve tile instances of the top's netlist.
+
+58 GBd grade
+------------
+
+The 58 GBd grade runs core_clk at 827.5 ps (1.20833 GHz, 48 symbols a cycle
+at 58 GBd) and carries 116 Gb/s a lane. It is built from the same RTL and
+layout as release 1.1. Its tile is the standard tile with 233 of its cells
+swapped in place for their SLVT twins, and its top is release 1.1's routed
+top, unchanged, with that tile in the twelve slots (Arve-MLSD plan, section
+58 GBd grade). A chip planned for release 1.1 therefore takes the grade
+without change, and everything on this page holds for it apart from what
+this section gives. The grade's figures come from its own flow runs, named
+with each, and not from a sign-off run.
+
+These stay as they are in release 1.1:
+
+- The outline, notch, pins, layers and bumps. The top's LEF is the same file
+  as release 1.1's, byte for byte.
+- The tile's LEF, apart from the SLVT implant layers (SLVTN, SLVTP) that the
+  swapped cells add to its obstructions. Its pins and size are the same.
+- The GDS outline and every shape of the top. Inside the tiles the swapped
+  cells are the kit's SLVT cells, which differ from the LVT ones in their
+  implant layers only.
+- The clock tree and its insertion delays, so the tables under Clocks hold.
+  core_clk runs at 827.5 ps in functional use and bypass and at 5 ns in
+  shift, and pclk is unchanged.
+- The registers, resets and scan chains. The register bank is release 1.1's,
+  so software reads the same values in both grades, CONFIG included.
+
+The decision and sample budgets keep their absolute values, 450 ps and
+360 ps outside the block, because the FEC and the FFE do not get faster.
+APB keeps 4.5 ns. The block gets the rest of the shorter cycle, which leaves
+its paths 76 ps less than in release 1.1. The chip applies the same budgets
+at 827.5 ps, and sign-off's window for the port registers around their mean
+arrival becomes 41.4 ps (5% of the period). In the mode timing of ``make
+grade-58gbd-timing`` on the routed top, setup at SS is +14.1 ps at the sample
+inputs and +47.6 ps at the decision outputs, against +90.1 ps and +123.6 ps
+in the same timing at 903.5 ps (``make top-eco1-timing``). Hold at FF does
+not depend on the period and is unchanged.
+
+The timing models are the grade's own: ``lib/mlsd_top_{ss,ff}.lib`` of the
+top and ``lib/mlsd_tile_{ss,tt,ff}.lib`` of the tile, written from the
+grade's constraints at 827.5 ps with the grade's tile. A Liberty model holds
+no clock period, and the port arcs of both models read the same as release
+1.1's. What differs is the tile's minimum period on clk, 812.4 ps at SS and
+466.6 ps at FF, against 848.0 ps and 468.6 ps for the standard tile. The
+chip must therefore time the grade with the grade's tile model, since the
+standard tile's would fail a minimum-period check at 827.5 ps. The top's
+models give core_clk a minimum period of 813.0 ps at SS, set by the top's own
+registers, as in release 1.1. These figures were read from the views in
+``build/mlsd_tile_58gbd`` and ``build/mlsd_top_58gbd/views`` and compared with
+the standard grade's.
+
+``make handoff-58gbd`` builds the grade's hand-off in
+``build/handoff_58gbd/``, with the same files and ``MANIFEST`` as the table
+under Hand-off. Against release 1.1's hand-off these files differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - In the 58 GBd grade
+   * - ``gds/mlsd_top.gds``, ``gds/mlsd_tile.gds``
+     - the same outline and shapes, with SLVT cells in the tiles
+   * - ``lef/mlsd_tile.lef``
+     - the SLVT implant layers added to the obstructions
+   * - ``lib/mlsd_top_{ss,ff}.lib``, ``lib/mlsd_tile_{ss,tt,ff}.lib``
+     - written at 827.5 ps with the grade's tile, with the same port arcs
+       and the tile's shorter minimum period
+   * - ``netlist/mlsd_tile.v``, ``spef/mlsd_tile_{ss,ff}.spef``
+     - the SLVT masters of the swapped cells, and nothing else
+   * - ``sdc/mlsd_top_{func,bypass,shift}.sdc``
+     - core_clk at 827.5 ps in func and bypass
+
+The top's LEF and netlist are release 1.1's files, and its parasitics are
+extracted from the same wires.
+
+The block's power and static drop were not measured for the grade in these
+runs. The standard grade's 179.9 mW should not be taken for it, since the
+clock is 9.2% faster and SLVT cells leak more than LVT ones.

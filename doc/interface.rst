@@ -416,6 +416,7 @@ Release 1.0 is revision 0 and differs in two ways: CONFIG[31:24] reads 0, so
 CONFIG reads 0x00300C05, and a read of an unmapped offset completes with
 PSLVERR high (PRDATA still zero). Revision 1 is release 1.1, built by ECO 1 on
 the routed release 1.0 top.
+
 LEVEL and SLICER show what ALPHA and SCALE program, which the detector uses
 once LEVEL_BUSY has fallen.
 

@@ -260,3 +260,246 @@ M5 run alone cost VDD 16 mV, and the top dropped 3.3% with 14 mW a tile. With
 the pair it dropped 1.4% on each rail. The west margin, where the sample input
 buffers stand, has a VDD M7 strap of its own, since the first one of the
 regular set lies over tile column 0.
+
+58 GBd grade
+------------
+
+The 58 GBd grade is the same lane run faster. At 58 GBd and 48 symbols a
+cycle, core_clk runs at 1.20833 GHz, a period of 827.586 ps, which we round
+down to 827.5 ps. That is 76 ps shorter than the standard grade's 903.5 ps,
+and a lane carries 116 Gb/s. Every other target is the one that the
+requirements give, including the uncertainties, the corners and OCV, APB,
+scan shift at 200 MHz, the Vt, drop, utilization and channel limits, the
+slices and the latency bound. Latency is counted in cycles, so the built
+depth of 5 still gives 13 cycles, which is 10.76 ns rather than 11.75 ns.
+
+The grade is a drop-in for the standard one. The tile keeps its outline, pins
+and clock tree, and its abstract gains only the SLVT implant layers, so
+release 1.1's routed top takes the grade's tile in every slot as it stands.
+The standard grade (903.5 ps, releases 1.0 and 1.1) stays as released and
+still builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Standard grade
+     - 58 GBd grade
+   * - RTL and testbench
+     - ``rtl/`` and ``tb/``, with ECO 1's patch at release 1.1
+     - the same as release 1.1
+   * - Tile floorplan, placement, routing and pins
+     - the routed standard tile
+     - the same, with no cell moved and no wire routed again
+   * - Tile clock tree
+     - insertion 133.8 ps at SS and 81.2 ps at FF
+     - the same tree and insertion
+   * - Tile cells
+     - 26,289, all LVT
+     - 26,289, of which 233 are SLVT
+   * - Tile abstract
+     - LEF of the routed tile
+     - the same, plus the SLVT implant layers in the obstructions
+   * - Top layout
+     - the routed top of release 1.0, and of release 1.1 after ECO 1
+     - the same database, with the grade's tile in the slots
+   * - Constraints
+     - ``mlsd_tile.sdc``, ``mlsd_top.sdc`` and one file a mode
+     - the ``_58gbd`` files, which are the released ones with only the
+       functional period changed
+   * - Timing views and sign-off configurations
+     - at 903.5 ps
+     - their own, at 827.5 ps
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Port
+     - func, bypass
+     - shift
+   * - core_clk
+     - core_clk
+     - 827.5 ps
+     - 5 ns
+   * - pclk
+     - pclk
+     - 10 ns, asynchronous
+     - 5 ns
+
+After the 27 ps setup uncertainty and the 5% derate, the core cycle leaves
+about 762 ps of nominal path delay, against about 833 ps in the standard
+grade. The window that sign-off allows the port registers around their mean
+arrival is 5% of the period, which becomes 41.4 ps. The unchanged tree holds
+them within 29.0 ps (run record "Whole sign-off of both levels").
+
+At each of the tile's boundaries the top keeps 60% of the period for its
+register's clock-to-output and the wire across the die, and the tile keeps
+40% for its port registers and the logic next to them. Both shares are
+fractions of the period, so both shrink with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Share of a tile boundary
+     - Period
+     - 903.5 ps
+     - 827.5 ps
+   * - top, outside the tile (window, level, threshold and scan inputs,
+       decision, flag and scan outputs)
+     - 60%
+     - 542.1 ps
+     - 496.5 ps
+   * - tile, inside
+     - 40%
+     - 361.4 ps
+     - 331.0 ps
+
+The top's sample and decision budgets are absolute instead, because the FFE
+and the FEC do not get faster. They take a larger part of the shorter cycle,
+and every path inside the top loses the whole 76 ps. APB keeps 4.5 ns of its
+10 ns cycle in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Ports
+     - Outside
+     - of 903.5 ps
+     - of 827.5 ps
+     - Left inside at 827.5 ps
+   * - smp_data, smp_valid
+     - 360 ps
+     - 39.8%
+     - 43.5%
+     - 467.5 ps, from the pin to the input register
+   * - dec_data, dec_valid
+     - 450 ps
+     - 49.8%
+     - 54.4%
+     - 377.5 ps, from the output register to the pin
+
+The top's own paths meet the shorter period as routed, so the top needs no
+change. We timed the same routed top at both periods, at 903.5 ps by ``make
+top-eco1-timing`` and at 827.5 ps by ``make grade-58gbd-timing``, and every
+path group below lost exactly 76 ps. The sample inputs are the thinnest
+margin of the grade's top. Hold at FF is +14.7 ps at both periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setup at SS, func
+     - 903.5 ps
+     - 827.5 ps
+   * - sample inputs
+     - +90.1 ps
+     - +14.1 ps
+   * - decision outputs
+     - +123.6 ps
+     - +47.6 ps
+   * - transport of the windows
+     - +154.3 ps
+     - +78.3 ps
+   * - transport of the levels
+     - +128.9 ps
+     - +52.9 ps
+   * - decision hop
+     - +362.1 ps
+     - +286.1 ps
+   * - tile clock gates
+     - +162.3 ps
+     - +86.3 ps
+
+Tile timing ECO
+~~~~~~~~~~~~~~~
+
+The routed standard tile misses 827.5 ps at SS by 20.5 ps, on 62 endpoints.
+The tile is therefore closed by a timing ECO on its routed database rather
+than a new layout. The ECO swaps LVT cells on the setup-critical paths to
+their SLVT twins, which have the same footprint and pins, so no cell moves and
+no wire is routed again. Each pass takes every endpoint below 15 ps and swaps
+every LVT cell on its worst path. We aim at 15 ps rather than zero because
+flat timing reads a tile's paths a few ps worse than the tile alone. A
+recovery step then returns each swapped cell to LVT, those with the most slack
+first, unless that takes the worst slack below the target. Hold is guarded as
+well, since the faster cells also speed up short paths. A swapped cell on an
+FF hold path below 10 ps goes back to LVT. The only such path is the standard
+tile's own thinnest one (+9.7 ps), and it holds no swapped cell.
+
+The figures come from the tile ECO stage, ``make grade-58gbd-tile``, in the
+stage's own timing on extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tile at 827.5 ps
+     - Standard tile
+     - After the ECO
+   * - Setup at SS
+     - -20.5 ps (total -383.3 ps, 62 endpoints)
+     - +15.1 ps
+   * - Hold at FF
+     - +9.7 ps
+     - +9.7 ps
+   * - SLVT cells
+     - 0
+     - 233 (0.89%)
+   * - Clock insertion, SS and FF
+     - 133.8 and 81.2 ps
+     - 133.8 and 81.2 ps
+
+The two passes swapped 1,718 and then 60 cells, and the recovery returned
+1,545 of those 1,778 to LVT. The stage fails if the tile's clock insertion
+differs from the standard tile's, and the grade's views fail if its abstract
+differs in anything beyond the SLVT implant layers.
+
+SLVT budget
+~~~~~~~~~~~
+
+The requirements allow SLVT on at most 32% of the cells, per tile and over
+the whole block. That is 8,412 cells of a tile and 107,581 of the whole
+block. The grade needs a small fraction of it, because the standard tile
+misses the shorter period on few endpoints and by only 2.5% of the cycle.
+The counts below are the project's Vt check (``tests/flow/check_vt.py``) on
+the grade's routed tile and top, apart from the count before recovery, which
+is the tile ECO stage's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 16 24
+
+   * - Cells
+     - Count
+     - SLVT
+     - Share
+   * - tile after the ECO
+     - 26,289
+     - 233
+     - 0.89%
+   * - tile after the two passes, before recovery
+     - 26,289
+     - 1,778
+     - 6.76%
+   * - top's own cells
+     - 20,724
+     - 0
+     - 0%
+   * - whole block, top and twelve tiles
+     - 336,192
+     - 2,796
+     - 0.83%
+
+The top's own cells are all LVT, so the share over the whole block is always
+below the tile's, and the tile's limit is the one that binds. Twelve tiles at
+the full 32% would come to 30.0% overall. The limit leaves room for about 36
+times the swaps that the ECO kept, and even the swaps before recovery would
+fit it almost five times over.
