@@ -87,17 +87,19 @@ $(G58_TILE)/6_final_picture.md5: $(G58_TILE)/6_final.def flow/mlsd_tile/grade_58
 $(G58_TILE)/6_final.png: $(G58_TILE)/6_final_picture.md5
 	$(call run_stage,$(G58_TILE)/6_final_picture.log,PICTURE_DEF=$(G58_TILE)/6_final.def PICTURE_PNG=$@ $(ECO_PICTURE_RUN) flow/mlsd_tile/grade_58gbd_picture.tcl)
 
-# top: the routed ECO 1 top as it stands, merged with the grade's tile
-$(G58_TOP)/6_final.odb $(G58_TOP)/6_final.def $(G58_TOP)/6_final.v $(G58_TOP)/6_final.sdc $(G58_TOP)/6_final.spef &: \
-		$(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1)/6_final.sdc $(ECO1)/6_final.spef
-	@mkdir -p $(G58_TOP)
-	cp $^ $(G58_TOP)/
+# top: the routed ECO 1 top after the grade's ECO, which swaps cells in place on its thinnest paths, merged with
+# the grade's tile
+$(G58_TOP)/6_final.md5: $(ECO1)/6_final.odb $(ECO1)/6_final.spef $(G58_TILE_VIEWS) $(TOP_SETUP) flow/lib/asap7_slvt.tcl $(G58_TOP_SDC) flow/mlsd_top/grade_58gbd.tcl FORCE
+	$(call content_stamp,$(PNR_RUN))
 
-$(G58_TOP)/6_final_gds.md5: $(G58_TOP)/6_final.def $(G58_TILE_LEF) $(G58_TILE_GDS) flow/lib/gds.py FORCE
+$(G58_TOP)/6_final.odb $(G58_TOP)/6_final.def $(G58_TOP)/6_final.v $(G58_TOP)/6_final.sdc $(G58_TOP)/6_final.spef &: $(G58_TOP)/6_final.md5
+	$(call run_stage,$(G58_TOP)/6_final.log,BUILD_DIR=$(G58_TOP) $(G58_TILE_ENV) ECO_START=$(ECO1)/6_final.odb ECO_START_SPEF=$(ECO1)/6_final.spef $(PNR_RUN) flow/mlsd_top/grade_58gbd.tcl)
+
+$(G58_TOP)/6_final_gds.md5: $(G58_TOP)/6_final.def $(G58_TILE_LEF) $(G58_TILE_GDS) flow/lib/gds_slvt.py FORCE
 	$(call content_stamp,$(GDS_RUN))
 
 $(G58_TOP)/6_final.gds: $(G58_TOP)/6_final_gds.md5
-	$(call run_stage,$(G58_TOP)/6_final_gds.log,$(GDS_RUN) flow/lib/gds.py -rd def_file=$(G58_TOP)/6_final.def -rd block_lef=$(G58_TILE_LEF) -rd block_gds=$(G58_TILE_GDS) -rd block_name=mlsd_tile -rd gds_file=$@)
+	$(call run_stage,$(G58_TOP)/6_final_gds.log,$(GDS_RUN) flow/lib/gds_slvt.py -rd def_file=$(G58_TOP)/6_final.def -rd block_lef=$(G58_TILE_LEF) -rd block_gds=$(G58_TILE_GDS) -rd block_name=mlsd_tile -rd gds_file=$@)
 
 # top hand-off views at 827.5 ps with the grade's tile
 G58_VIEWS := $(G58_TOP)/views
@@ -125,7 +127,7 @@ $(G58_VIEWS)/mlsd_top.gds: $(G58_TOP)/6_final.gds
 	cp $< $@
 
 # Every mode at SS and FF, one session each: release 1.1's routed tile and top at 827.5 ps (before) and the grade's
-# (after). The tile has the modes func and shift, the top func, bypass and shift.
+# after their ECOs (after). The tile has the modes func and shift, the top func, bypass and shift.
 G58_TIMING_TILE := $(foreach side,before after,$(foreach mode,func shift,$(foreach corner,ss ff,$(G58_TILE)/timing/$(side)_$(mode)_$(corner).log)))
 G58_TIMING_TOP := $(foreach side,before after,$(foreach mode,func bypass shift,$(foreach corner,ss ff,$(G58_TOP)/timing/$(side)_$(mode)_$(corner).log)))
 G58_TILE_DB_before := $(TILE)/6_final.odb
@@ -134,6 +136,10 @@ G58_TILE_DB_after := $(G58_TILE)/6_final.odb
 G58_TILE_SPEF_after := $(G58_TILE)/6_final.spef
 G58_TOP_TILE_before := TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF)
 G58_TOP_TILE_after := $(G58_TILE_ENV)
+G58_TOP_DB_before := $(ECO1)/6_final.odb
+G58_TOP_SPEF_before := $(ECO1)/6_final.spef
+G58_TOP_DB_after := $(G58_TOP)/6_final.odb
+G58_TOP_SPEF_after := $(G58_TOP)/6_final.spef
 
 $(G58_TILE)/timing/%.log: $(G58_TILE)/6_final.odb flow/mlsd_tile/mode_timing.tcl $(G58_TILE_SETUP) $(G58_TILE_SDC)
 	@mkdir -p $(@D)
@@ -145,14 +151,14 @@ $(G58_TILE)/timing/%.log: $(G58_TILE)/6_final.odb flow/mlsd_tile/mode_timing.tcl
 		TIMING_REPORT=$(basename $@).rpt $(PNR_RUN) flow/mlsd_tile/mode_timing.tcl)
 	@grep -E '^$(mode) $(corner):' $(basename $@).run > $@
 
-$(G58_TOP)/timing/%.log: $(G58_TOP)/6_final.odb $(G58_TILE_VIEWS) flow/mlsd_top/mode_timing.tcl $(TOP_SETUP) $(G58_TOP_SDC)
+$(G58_TOP)/timing/%.log: $(G58_TOP)/6_final.odb $(G58_TILE_VIEWS) flow/mlsd_top/grade_58gbd_timing.tcl $(TOP_SETUP) $(G58_TOP_SDC)
 	@mkdir -p $(@D)
 	$(eval side := $(word 1,$(subst _, ,$*)))
 	$(eval mode := $(word 2,$(subst _, ,$*)))
 	$(eval corner := $(word 3,$(subst _, ,$*)))
 	$(call run_stage,$(basename $@).run,FLOW_THREADS=$(CHECK_THREADS) $(G58_TOP_TILE_$(side)) TIMING_CORNER=$(corner) \
-		TIMING_MODE=$(mode) TIMING_DB=$(G58_TOP)/6_final.odb TIMING_SPEF=$(G58_TOP)/6_final.spef \
-		TIMING_SDC=constraints/mlsd_top/$(mode)_58gbd.sdc TIMING_REPORT=$(basename $@).rpt $(PNR_RUN) flow/mlsd_top/mode_timing.tcl)
+		TIMING_MODE=$(mode) TIMING_DB=$(G58_TOP_DB_$(side)) TIMING_SPEF=$(G58_TOP_SPEF_$(side)) \
+		TIMING_SDC=constraints/mlsd_top/$(mode)_58gbd.sdc TIMING_REPORT=$(basename $@).rpt $(PNR_RUN) flow/mlsd_top/grade_58gbd_timing.tcl)
 	@grep -E '^($(mode) $(corner):|[a-z_]+ +(max|min) )' $(basename $@).run > $@
 
 # classes of the tile's failing setup paths at SS, before and after the ECO

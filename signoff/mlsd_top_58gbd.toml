@@ -1,8 +1,8 @@
 include = ["signoff/mlsd_top_58gbd.limits.toml", "signoff/mlsd_top.common.toml"]
 design = "designs/mlsd_top_58gbd.json"
 
-# The routed ECO 1 top unchanged, with the grade's tile in every slot (make grade-58gbd-top), timed at 827.5 ps.
-# Its netlist is the ECO's, proved against the patched RTL's synthesis.
+# The routed ECO 1 top after the grade's swaps, with the grade's tile in every slot (make grade-58gbd-top), timed at
+# 827.5 ps. Its reference netlist is ECO 1's synthesis of the patched RTL.
 [files]
 synth = "build/mlsd_top_eco1/1_synth.v"
 def = "build/mlsd_top_58gbd/6_final.def"
@@ -31,10 +31,12 @@ report = "build/signoff/mlsd_tile_58gbd/report.json"
 
 [frozen]
 start = "build/mlsd_top_eco1/6_final.def"
-keep = ["ports", "netlist", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-reason = "the top's own paths meet 827.5 ps as routed, so the ECO 1 top stays as it is and only the tile in its slots changes"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+reason = "the grade's top is the routed ECO 1 top with its thinnest paths swapped to SLVT in place, so nothing moves, no wire changes and the clock tree stays as it was"
 
-# Nothing of the top changes: no cell or wire.
+# The ECO's own targets, derived in the run record: 64 LVT cells on the sample input, decision output and
+# register bank counter paths take their SLVT twins, which share footprint and pins, so no cell is added, removed or
+# moved and no wire is routed again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -45,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 64
 
 [[goal]]
 figure = "cells_moved"

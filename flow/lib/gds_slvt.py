@@ -1,5 +1,6 @@
-# GDS of a routed ASAP7 layout that holds SLVT cells beside LVT ones (the 58 GBd grade's tile): as gds.py, with the
-# kit's SLVT cells merged too. Run by KLayout with -rd def_file=DEF -rd gds_file=GDS.
+# GDS of a routed ASAP7 layout that holds SLVT cells beside LVT ones (the 58 GBd grade): as gds.py, with the kit's
+# SLVT cells merged too. Run by KLayout with -rd def_file=DEF -rd gds_file=GDS, and for a top with a block also
+# -rd block_lef=LEF -rd block_gds=GDS -rd block_name=NAME.
 
 import os
 
@@ -19,13 +20,20 @@ config = options.lefdef_config
 config.lef_files = [tech_lef] + cell_lefs
 config.read_lef_with_def = False
 
-# Every cell is taken from the kit's GDS of its flavour, none is drawn from its LEF.
+# Every macro is taken from a GDS, none is drawn from its LEF: the kit's cells from theirs, a block from its own.
 libraries = []
 for path in cell_gdss:
     library = db.Layout()
     library.read(path)
     libraries.append(library)
 config.macro_layouts = libraries
+if "block_gds" in globals():
+    config.lef_files = [tech_lef] + cell_lefs + [os.path.abspath(block_lef)]
+    block = db.Layout()
+    block.read(block_gds)
+    if block_name not in [cell.name for cell in block.top_cells()]:
+        raise SystemExit(f"{block_gds} has no top cell {block_name}")
+    config.macro_layouts = libraries + [block]
 config.macro_resolution_mode = 2
 
 layout = db.Layout()

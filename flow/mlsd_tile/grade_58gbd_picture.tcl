@@ -24,5 +24,9 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
 foreach layer {M2 M3 M4 M5 V1 V2 V3 V4} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 800 {*}$options $::env(PICTURE_PNG)
+set die [[ord::get_db_block] getDieArea]
+set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set area [list [expr {[$die xMin] / $micron}] [expr {[$die yMin] / $micron}] [expr {[$die xMax] / $micron}] \
+    [expr {[$die yMax] / $micron}]]
+save_image -area $area -width 800 {*}$options $::env(PICTURE_PNG)
 exit

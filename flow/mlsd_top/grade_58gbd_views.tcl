@@ -1,12 +1,15 @@
 # mlsd_top hand-off views of the 58 GBd grade: the abstract, the parasitics and the timing model of one corner
-# (VIEW_CORNER), as for the standard grade, timed with the grade's constraints and the grade's tile views
+# (VIEW_CORNER), as for the standard grade, timed with the grade's constraints, the SLVT cells' Liberty and the
+# grade's tile views
 
 set view_corner $::env(VIEW_CORNER)
 set top_corners $view_corner
 source flow/mlsd_top/setup.tcl
+source flow/lib/asap7_slvt.tcl
 set sdc_file constraints/mlsd_top/func_58gbd.sdc
 
 read_db $build_dir/6_final.odb
+read_kit_slvt_liberty $top_corners
 set views $build_dir/views
 
 # abstract
