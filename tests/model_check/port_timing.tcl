@@ -1,6 +1,7 @@
 # Worst setup and hold of the top's port groups at one corner, on its routed netlist or around its timing model
 
 source flow/lib/asap7.tcl
+source tests/flow/kit_vt.tcl
 set_thread_count $::env(MODEL_CHECK_THREADS)
 set role $::env(MODEL_CHECK_ROLE)
 set corner $::env(MODEL_CHECK_CORNER)
@@ -30,6 +31,10 @@ if {$role eq "routed"} {
     # the routed top, with the tile's timing view of the corner
     read_lef $::env(MODEL_CHECK_TILE_LEF)
     read_liberty $::env(MODEL_CHECK_TILE_LIB)
+    if {[netlists_hold_slvt [list $::env(MODEL_CHECK_NETLIST)]]} {
+        read_lef $kit_slvt_lef
+        read_kit_slvt_liberty $corner
+    }
     read_verilog $::env(MODEL_CHECK_NETLIST)
     link_design mlsd_top
     read_spef $::env(MODEL_CHECK_SPEF)
