@@ -538,7 +538,8 @@ The 58 GBd grade runs core_clk at 827.5 ps (1.20833 GHz, 48 symbols a cycle
 at 58 GBd) and carries 116 Gb/s a lane. It is built from the same RTL and
 layout as release 1.1. Its tile is the standard tile with 233 of its cells
 swapped in place for their SLVT twins, and its top is release 1.1's routed
-top, unchanged, with that tile in the twelve slots (Arve-MLSD plan, section
+top with 64 of its own cells swapped the same way and that tile in the twelve
+slots (Arve-MLSD plan, section
 58 GBd grade). A chip planned for release 1.1 therefore takes the grade
 without change, and everything on this page holds for it apart from what
 this section gives. The grade's figures come from its own flow runs, named
@@ -550,9 +551,8 @@ These stay as they are in release 1.1:
   as release 1.1's, byte for byte.
 - The tile's LEF, apart from the SLVT implant layers (SLVTN, SLVTP) that the
   swapped cells add to its obstructions. Its pins and size are the same.
-- The GDS outline and every shape of the top. Inside the tiles the swapped
-  cells are the kit's SLVT cells, which differ from the LVT ones in their
-  implant layers only.
+- The GDS outline and every wire of the top. The swapped cells are the kit's
+  SLVT cells, which differ from the LVT ones in their implant layers only.
 - The clock tree and its insertion delays, so the tables under Clocks hold.
   core_clk runs at 827.5 ps in functional use and bypass and at 5 ns in
   shift, and pclk is unchanged.
@@ -565,23 +565,22 @@ APB keeps 4.5 ns. The block gets the rest of the shorter cycle, which leaves
 its paths 76 ps less than in release 1.1. The chip applies the same budgets
 at 827.5 ps, and sign-off's window for the port registers around their mean
 arrival becomes 41.4 ps (5% of the period). In the mode timing of ``make
-grade-58gbd-timing`` on the routed top, setup at SS is +14.1 ps at the sample
-inputs and +47.6 ps at the decision outputs, against +90.1 ps and +123.6 ps
-in the same timing at 903.5 ps (``make top-eco1-timing``). Hold at FF does
+grade-58gbd-timing`` on the grade's routed top, setup at SS is +70.0 ps at
+the sample inputs and +71.1 ps at the decision outputs, against +90.1 ps and
++123.6 ps for release 1.1 at 903.5 ps (``make top-eco1-timing``). Hold at FF does
 not depend on the period and is unchanged.
 
 The timing models are the grade's own: ``lib/mlsd_top_{ss,ff}.lib`` of the
 top and ``lib/mlsd_tile_{ss,tt,ff}.lib`` of the tile, written from the
 grade's constraints at 827.5 ps with the grade's tile. A Liberty model holds
-no clock period, and the port arcs of both models read the same as release
-1.1's. What differs is the tile's minimum period on clk, 812.4 ps at SS and
-466.6 ps at FF, against 848.0 ps and 468.6 ps for the standard tile. The
-chip must therefore time the grade with the grade's tile model, since the
-standard tile's would fail a minimum-period check at 827.5 ps. The top's
-models give core_clk a minimum period of 813.0 ps at SS, set by the top's own
-registers, as in release 1.1. These figures were read from the views in
-``build/mlsd_tile_58gbd`` and ``build/mlsd_top_58gbd/views`` and compared with
-the standard grade's.
+no clock period. The tile model's port arcs read the same as release 1.1's,
+and its minimum period on clk is 812.4 ps at SS and 466.6 ps at FF, against
+848.0 ps and 468.6 ps for the standard tile. The chip must therefore time the
+grade with the grade's tile model, since the standard tile's would fail a
+minimum-period check at 827.5 ps. These tile figures were read from the views
+in ``build/mlsd_tile_58gbd`` before the top's ECO and compared with the
+standard grade's. The top's models carry the faster sample input and decision
+output arcs of the top's swaps.
 
 ``make handoff-58gbd`` builds the grade's hand-off in
 ``build/handoff_58gbd/``, with the same files and ``MANIFEST`` as the table
@@ -598,14 +597,14 @@ under Hand-off. Against release 1.1's hand-off these files differ:
    * - ``lef/mlsd_tile.lef``
      - the SLVT implant layers added to the obstructions
    * - ``lib/mlsd_top_{ss,ff}.lib``, ``lib/mlsd_tile_{ss,tt,ff}.lib``
-     - written at 827.5 ps with the grade's tile, with the same port arcs
-       and the tile's shorter minimum period
-   * - ``netlist/mlsd_tile.v``, ``spef/mlsd_tile_{ss,ff}.spef``
+     - written at 827.5 ps with the grade's tile, with the tile's shorter
+       minimum period and the top's faster port arcs
+   * - ``netlist/mlsd_top.v``, ``netlist/mlsd_tile.v``
      - the SLVT masters of the swapped cells, and nothing else
    * - ``sdc/mlsd_top_{func,bypass,shift}.sdc``
      - core_clk at 827.5 ps in func and bypass
 
-The top's LEF and netlist are release 1.1's files, and its parasitics are
+The top's LEF is release 1.1's file, and both levels' parasitics are
 extracted from the same wires.
 
 The block's power and static drop were not measured for the grade in these

@@ -303,7 +303,8 @@ still builds.
      - the same, plus the SLVT implant layers in the obstructions
    * - Top layout
      - the routed top of release 1.0, and of release 1.1 after ECO 1
-     - the same database, with the grade's tile in the slots
+     - release 1.1's, with 64 cells swapped to SLVT in place and the grade's
+       tile in the slots
    * - Constraints
      - ``mlsd_tile.sdc``, ``mlsd_top.sdc`` and one file a mode
      - the ``_58gbd`` files, which are the released ones with only the
@@ -386,11 +387,14 @@ and every path inside the top loses the whole 76 ps. APB keeps 4.5 ns of its
      - 54.4%
      - 377.5 ps, from the output register to the pin
 
-The top's own paths meet the shorter period as routed, so the top needs no
-change. We timed the same routed top at both periods, at 903.5 ps by ``make
-top-eco1-timing`` and at 827.5 ps by ``make grade-58gbd-timing``, and every
-path group below lost exactly 76 ps. The sample inputs are the thinnest
-margin of the grade's top. Hold at FF is +14.7 ps at both periods.
+We timed the routed ECO 1 top at both periods, at 903.5 ps by ``make
+top-eco1-timing`` and at 827.5 ps by ``make grade-58gbd-timing`` (the
+``before`` logs), and every path group below lost exactly 76 ps. Hold at FF
+is +14.7 ps at both periods. Every group still passes there, but with the
+tiles' shapes under the top's wires a decision output read -4.5 ps in flat
+timing, because the budgets' reference register then lies in a tile whose
+clock path shares less of the decision registers' clock path. The top
+therefore gets a small timing ECO of its own, described below.
 
 .. list-table::
    :header-rows: 1
@@ -462,6 +466,41 @@ The two passes swapped 1,718 and then 60 cells, and the recovery returned
 differs from the standard tile's, and the grade's views fail if its abstract
 differs in anything beyond the SLVT implant layers.
 
+Top timing ECO
+~~~~~~~~~~~~~~
+
+The top's ECO works like the tile's, on the routed ECO 1 top with the grade's
+tile views. It takes the sample input and decision output paths to 70 ps at
+SS and every other core_clk path to 30 ps, which leaves room for the 36 ps by
+which the decision outputs' reference moves between the top alone and flat
+timing. The figures come from the top's ECO stage (``make grade-58gbd-top``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top at 827.5 ps, setup at SS
+     - ECO 1 top
+     - After the ECO
+   * - sample inputs
+     - +14.1 ps
+     - +70.0 ps
+   * - decision outputs
+     - +47.6 ps
+     - +71.1 ps
+   * - worst of the top (a register bank counter)
+     - +14.5 ps
+     - +30.2 ps
+   * - Hold at FF
+     - +14.7 ps
+     - +14.7 ps
+   * - SLVT cells
+     - 0
+     - 64 (0.31%)
+
+One pass swapped 270 cells and the recovery returned 206. No cell moved and
+no wire changed, and the top's clock tree is untouched.
+
 SLVT budget
 ~~~~~~~~~~~
 
@@ -491,15 +530,15 @@ is the tile ECO stage's.
      - 6.76%
    * - top's own cells
      - 20,724
-     - 0
-     - 0%
+     - 64
+     - 0.31%
    * - whole block, top and twelve tiles
      - 336,192
-     - 2,796
-     - 0.83%
+     - 2,860
+     - 0.85%
 
-The top's own cells are all LVT, so the share over the whole block is always
-below the tile's, and the tile's limit is the one that binds. Twelve tiles at
+The top's own share is below the tile's, so the share over the whole block is
+too, and the tile's limit is the one that binds. Twelve tiles at
 the full 32% would come to 30.0% overall. The limit leaves room for about 36
 times the swaps that the ECO kept, and even the swaps before recovery would
 fit it almost five times over.

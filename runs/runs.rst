@@ -241,6 +241,56 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 0
      - 2,662
      - `release_1_1`_
+   * - 58 GBd tile ECO stage
+     - tile
+     - 233 swaps in place, no route
+     - +15.1 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0
+     - 3,740
+     - `grade_58gbd`_
+   * - 58 GBd tile whole run
+     - tile
+     - whole run, exceptions FAIL
+     - +20.2 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,740
+     - `grade_58gbd`_
+   * - 58 GBd tile whole run and release run
+     - tile
+     - whole run, PASS (twice)
+     - +20.2 (sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,740
+     - `grade_58gbd`_
+   * - 58 GBd top, ECO 1 top copied
+     - top
+     - whole run, frozen ERROR
+     - +14.1 (flow)
+     - 0
+     - +14.7 (flow)
+     - 0
+     - 0
+     - 2,662
+     - `grade_58gbd`_
+   * - 58 GBd top ECO stage
+     - top
+     - 64 swaps in place, no route
+     - +30.2 (flow)
+     - 0
+     - +14.7 (flow)
+     - 0
+     - 0
+     - 2,662
+     - `grade_58gbd`_
 
 The RTL was frozen at commit ``ed2d140``, after the reset selects were built
 from kit cells to close the top's reset crossing. The whole runs above are on
@@ -256,3 +306,4 @@ that RTL, and ``signoff.csv`` holds their recorded figures.
 .. _release_1_0: release_1_0.rst
 .. _eco1: eco1.rst
 .. _release_1_1: release_1_1.rst
+.. _grade_58gbd: grade_58gbd.rst

@@ -15,6 +15,22 @@ mlsd_tile,setup_slack_ns,0.062129
 mlsd_tile,synth_cells,24065
 mlsd_tile,timed_endpoints,9674
 mlsd_tile,wire_length_um,135100
+mlsd_tile_58gbd,bench_cycles,4963
+mlsd_tile_58gbd,bench_latency_cycles,13
+mlsd_tile_58gbd,bench_symbols_per_cycle,48
+mlsd_tile_58gbd,bench_warmup_depth,5
+mlsd_tile_58gbd,cell_area_um2,3739.86
+mlsd_tile_58gbd,core_area_um2,5543.53
+mlsd_tile_58gbd,die_area_um2,5709.16
+mlsd_tile_58gbd,excepted_endpoints,0
+mlsd_tile_58gbd,exceptions,2
+mlsd_tile_58gbd,hold_slack_ns,0.009788
+mlsd_tile_58gbd,period_ns,0.8275
+mlsd_tile_58gbd,power_mw,14.9353
+mlsd_tile_58gbd,setup_slack_ns,0.020211
+mlsd_tile_58gbd,synth_cells,24065
+mlsd_tile_58gbd,timed_endpoints,9674
+mlsd_tile_58gbd,wire_length_um,135100
 mlsd_top,bench_cycles,4855
 mlsd_top,bench_latency_cycles,13
 mlsd_top,bench_symbols_per_cycle,48
