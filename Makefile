@@ -218,7 +218,7 @@ ci-tile:
 
 # The tile's views and insertion report feed the top's stages, so the levels are laid out one after the other.
 ci-layouts:
-	$(MAKE) -j 1 tile top top-eco1-src top-eco1-route grade-58gbd-constraints grade-58gbd-tile
+	$(MAKE) -j 1 tile top top-eco1-src top-eco1-route grade-58gbd-constraints $(G58_TILE)/6_final.odb
 	$(MAKE) -j 1 ci-early ci-flow-checks checks depth-check eco1-ci grade-58gbd-ci
 
 ci-early:
