@@ -245,9 +245,40 @@ test was added. They stay listed as a weakness.
 The grade's top was first run as the ECO 1 top copied unchanged, and
 ``frozen`` stopped on it (``frozen.start is the final layout itself``). After
 the top's own ECO, ``signoff run signoff/mlsd_top_58gbd.toml -j 8 --record``
-passed every check up to DRC, the last one, with ``frozen`` and ``slack``
-among them (7 and 60 items, 64 cells resized). Its mutants passed with four
-survivors, the same kinds as the standard top's (``tb/README.rst``).
+passed in 58 minutes, beside the tile's release run and other checks, and
+wrote the top's 18 figures to ``runs/signoff.csv``::
+
+    PASS  frozen       7 of 7 items passed, 418 s
+    PASS  slack        60 of 60 items passed, 678 s
+    PASS  drc          3 of 3 items passed, 3197 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS mlsd_top_58gbd: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top, sign-off
+     - ECO 1 top at 903.5 ps
+     - Grade at 827.5 ps
+   * - Setup at SS, hold at FF
+     - +96.4 ps, +14.0 ps
+     - +35.7 ps, +14.0 ps
+   * - Power on the workload, tiles' share
+     - 179.9 mW, 167.7 mW
+     - 192.4 mW, 179.2 mW
+   * - Static drop
+     - 1.42%
+     - 1.52%
+   * - Frozen figures (added, removed, resized, moved, rerouted)
+     - 6, 0, 0, 0, 20 against release 1.0
+     - 0, 0, 64, 0, 0 against ECO 1
+   * - Mutants, all and control
+     - 93.3%, 90.0%
+     - 93.3%, 90.0%
+
+Power rises by 7% with the clock's 9.2%, and the swaps add little leakage
+(0.032 mW at the top's own cells, 0.028 mW a tile).
 
 Project checks
 --------------
@@ -293,8 +324,7 @@ Not checked
   the tile's hold (+9.7 ps at FF).
 - The tile's three surviving mutants have no new test.
 - ``make signoff`` was not run on a clean clone for release 1.2. The standard
-  grade's three levels were not signed off again on this machine after the
-  sign-off settings that they share moved to ``mlsd_tile.common.toml``,
-  ``mlsd_top.common.toml`` and ``mlsd_top.standard.toml``. Their databases
-  were rebuilt to the same bytes, and ``signoff validate`` reads each of their
-  configurations.
+  grade's tops were not signed off again after the sign-off settings that
+  they share moved to ``mlsd_top.common.toml`` and ``mlsd_top.standard.toml``.
+  Their databases were rebuilt to the same bytes, and ``signoff validate``
+  reads each configuration.

@@ -291,6 +291,16 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 0
      - 2,662
      - `grade_58gbd`_
+   * - 58 GBd top whole run
+     - top
+     - whole run, PASS
+     - +35.7 (sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,662
+     - `grade_58gbd`_
 
 The RTL was frozen at commit ``ed2d140``, after the reset selects were built
 from kit cells to close the top's reset crossing. The whole runs above are on

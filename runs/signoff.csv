@@ -49,6 +49,24 @@ mlsd_top,setup_slack_ns,0.096477
 mlsd_top,synth_cells,8529
 mlsd_top,timed_endpoints,22643
 mlsd_top,wire_length_um,435839
+mlsd_top_58gbd,bench_cycles,4963
+mlsd_top_58gbd,bench_latency_cycles,13
+mlsd_top_58gbd,bench_symbols_per_cycle,48
+mlsd_top_58gbd,bench_warmup_depth,5
+mlsd_top_58gbd,cell_area_um2,2662.07
+mlsd_top_58gbd,core_area_um2,111229
+mlsd_top_58gbd,die_area_um2,112678
+mlsd_top_58gbd,excepted_endpoints,3294
+mlsd_top_58gbd,exceptions,27
+mlsd_top_58gbd,hold_slack_ns,0.014009
+mlsd_top_58gbd,latency_depth_adjusted_cycles,12
+mlsd_top_58gbd,max_delays_ns,15.8275
+mlsd_top_58gbd,period_ns,0.8275
+mlsd_top_58gbd,power_mw,192.429
+mlsd_top_58gbd,setup_slack_ns,0.035721
+mlsd_top_58gbd,synth_cells,8538
+mlsd_top_58gbd,timed_endpoints,22643
+mlsd_top_58gbd,wire_length_um,436290
 mlsd_top_eco1,bench_cycles,4855
 mlsd_top_eco1,bench_latency_cycles,13
 mlsd_top_eco1,bench_symbols_per_cycle,48
