@@ -327,4 +327,5 @@ Not checked
   grade's tops were not signed off again after the sign-off settings that
   they share moved to ``mlsd_top.common.toml`` and ``mlsd_top.standard.toml``.
   Their databases were rebuilt to the same bytes, and ``signoff validate``
-  reads each configuration.
+  reads each configuration. The standard tile's whole run passed again with
+  its settings so moved (SIGNOFF PASS, 28 checks, figures within its record).
