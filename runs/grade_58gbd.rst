@@ -290,8 +290,6 @@ equivalence, the tile under the top's wires (34 margins) and the model check
 of the grade's views (20 rows within 5 ps). Its first run stopped in the model
 check, whose routed session read the top's netlist without the SLVT cells'
 views, and the check now reads them where the netlist holds SLVT cells.
-``make grade-58gbd-checks-cases`` passed on the ECO 1 top with the grade's
-tile, before the top's ECO, and was not run again after it.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +307,20 @@ tile, before the top's ECO, and was not run again after it.
      - +9.7 ps (inside a tile)
      - +14.7 ps
      - +9.7 ps
+
+``make grade-58gbd-checks-cases`` ran again on the grade's top after its ECO
+and passed: every bad case failed as it must, the new one among them (the
+grade's tile read with the LVT Liberty alone stops on ``no Liberty view of 33
+cells``).
+
+The make rules of the grade hold three checks of their own, each run once by
+hand with its commands on a bad input: a released tile constraints file with
+its period edited to 903.0 ps stops the grade's constraints (``no single
+functional period of 903.5 ps``), an abstract with the outline changed to
+61.30 um fails the comparison with the standard tile's, and an insertion of
+133.9 ps fails the comparison of the clock insertion. The abstract check also
+failed for real on the first build, which is how the SLVT obstructions came to
+be allowed for. None of these has a case in ``tests/cases``.
 
 Around the grade's top models, the model check reads the decision outputs at
 -4.3 ps of setup at SS, against -4.0 ps on the routed top timed the same
