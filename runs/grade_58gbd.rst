@@ -277,6 +277,11 @@ wrote the top's 18 figures to ``runs/signoff.csv``::
      - 93.3%, 90.0%
      - 93.3%, 90.0%
 
+``signoff run signoff/mlsd_top_58gbd.toml -j 8 --release`` then passed with
+the record compared::
+
+    SIGNOFF PASS mlsd_top_58gbd: 31 passed; not applicable: antenna, rebuilt, faults
+
 Power rises by 7% with the clock's 9.2%, and the swaps add little leakage
 (0.032 mW at the top's own cells, 0.028 mW a tile).
 
