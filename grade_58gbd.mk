@@ -1,6 +1,7 @@
 # The 58 GBd grade: the same RTL and layout with core_clk at 827.5 ps. The tile is the routed standard tile after a
-# timing ECO of LVT to SLVT swaps in place, with the same outline, pins, abstract and clock tree, and the top is the
-# routed ECO 1 top unchanged, with the grade's tile in every slot. Included after eco.mk, whose variables it takes.
+# timing ECO of LVT to SLVT swaps in place, with the same outline, pins, abstract and clock tree. The top is the
+# routed ECO 1 top with the grade's tile in every slot, after a timing ECO of its own of the same kind. Included after
+# eco.mk, whose variables it takes.
 
 G58_TILE := $(BUILD)/mlsd_tile_58gbd
 G58_TOP := $(BUILD)/mlsd_top_58gbd

@@ -29,7 +29,7 @@ HANDOFF_58GBD_DIR := $(BUILD)/handoff_58gbd
 HANDOFF_58GBD = HANDOFF=$(HANDOFF_58GBD_DIR) HANDOFF_WORK=$(HANDOFF_58GBD_DIR)_work HANDOFF_TOP=$(G58_TOP) \
 	HANDOFF_TILE=$(G58_TILE) HANDOFF_SLICES_BUILD=$(HANDOFF_58GBD_DIR)_work/tile HANDOFF_GRADE=_58gbd \
 	HANDOFF_TILE_ENV='$(G58_TILE_ENV)' \
-	HANDOFF_RELEASE="58 GBd grade at 827.5 ps: release 1.1's top with the tile's timing ECO"
+	HANDOFF_RELEASE="release 1.2, 58 GBd grade at 827.5 ps: release 1.1's top and tile, each with a timing ECO of LVT to SLVT swaps"
 
 HANDOFF_MODES := func bypass shift
 HANDOFF_LIBS := lib/mlsd_top_ss.lib lib/mlsd_top_ff.lib lib/mlsd_tile_ss.lib lib/mlsd_tile_tt.lib lib/mlsd_tile_ff.lib

@@ -582,6 +582,15 @@ in ``build/mlsd_tile_58gbd`` before the top's ECO and compared with the
 standard grade's. The top's models carry the faster sample input and decision
 output arcs of the top's swaps.
 
+Around the grade's top models the decision outputs miss their 450 ps budget
+by 4.3 ps at SS (the model check of the run record "58 GBd grade"). Sign-off
+and flat timing do not show this miss, because they count the budget from a
+reference register inside the block whose clock path shares 34.8 ps of
+pessimism with the decision registers'. The FEC's capture registers are on
+the chip's tree, so the chip cannot take that credit and must find the
+4.3 ps itself, for example by clocking the capture registers that much
+later than the block's clock pin or from the FEC's side of the budget.
+
 ``make handoff-58gbd`` builds the grade's hand-off in
 ``build/handoff_58gbd/``, with the same files and ``MANIFEST`` as the table
 under Hand-off. Against release 1.1's hand-off these files differ:

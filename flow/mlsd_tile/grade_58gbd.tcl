@@ -117,7 +117,8 @@ puts [format "recovery: %d cells back to LVT, %d stay SLVT, %s" $recovered [dict
     [slack_line "after"]]
 
 # Hold
-# Every FF hold path below the floor gives back its swapped cells, and the setup passes run again without them.
+# Every FF hold path below the floor gives back its swapped cells. The setup passes are not run again, so a returned
+# cell shows only as lost setup slack in the slack line below and in the stage's timing.
 set returned {}
 set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $hold_floor]
