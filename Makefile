@@ -169,9 +169,11 @@ include grade_58gbd.mk
 # hand-off views of both levels, and the check of the top's timing models against its layout
 include handoff.mk
 
-# project checks: layout targets, reset check, depth check, equivalence, scan shift, flat timing, flow gate
+# project checks: layout targets, reset check, depth check, ACS compare cases, equivalence, scan shift, flat timing,
+# flow gate
 include tests/flow/checks.mk
 include tests/depth/depth.mk
+include tests/acs_compare/acs_compare.mk
 include tests/flow/signoff_scripts.mk
 include tests/flow/tile_under_top.mk
 include tests/flow/eco_checks.mk
@@ -190,7 +192,7 @@ unit-tests:
 
 # continuous integration
 # The RTL is frozen, so CI judges function at both levels: each level's bench, coverage and mutants (the tile's
-# draw is its own) and the tile clock check, then the flow of both levels through routing, the ECO 1 stage on the
+# draw is its own), the tile clock check and the search of the ACS compare windows with its bad case, then the flow of both levels through routing, the ECO 1 stage on the
 # routed top, the 58 GBd grade's tile ECO, and the checks of what they built, the flow gate and equivalence of both
 # ECOs among them. The top's mutants
 # take longest, so the tile's function and the layouts with their checks run beside them. Sign-off's early run
@@ -214,7 +216,7 @@ ci-function-tile:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/mlsd_tile.function
 
 ci-tile:
-	$(MAKE) -j 1 ci-function-tile tile-clock-check
+	$(MAKE) -j 1 ci-function-tile tile-clock-check acs-compare-search-check acs-compare-search-case
 
 # The tile's views and insertion report feed the top's stages, so the levels are laid out one after the other.
 ci-layouts:
@@ -238,7 +240,8 @@ signoff-standard:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_RUN) signoff/mlsd_top.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF_RUN) signoff/mlsd_top_eco1.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) checks depth-check unit-tests tile-clock-check signoff-scripts tile-under-top model-check-handoff
+	$(MAKE) checks depth-check unit-tests tile-clock-check acs-compare-check acs-compare-cases signoff-scripts tile-under-top \
+		model-check-handoff
 	$(MAKE) eco1-checks
 
 signoff-58gbd:

@@ -26,6 +26,7 @@
       "rtl/mlsd_assembler.sv",
       "rtl/mlsd_regbank.sv",
       "rtl/mlsd_top.sv",
+      "tests/cases/acs_compare/acs_compare_cases_pkg.sv",
       "tb/mlsd_ref_pkg.sv",
       "tb/mlsd_bench_pkg.sv",
       "tb/mlsd_pins.sv",
@@ -45,7 +46,8 @@
       "+test=gaps_extremes +seed=8 +period_ns=0.8275",
       "+test=tail +seed=9 +period_ns=0.8275",
       "+test=margin_align +seed=10 +period_ns=0.8275",
-      "+test=test_mode +seed=11 +period_ns=0.8275"
+      "+test=test_mode +seed=11 +period_ns=0.8275",
+      "+test=acs_compare +seed=12 +period_ns=0.8275"
     ]
   },
   "spec": "doc/interface.rst",

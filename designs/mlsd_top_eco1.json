@@ -42,6 +42,7 @@
   "bench": {
     "top": "mlsd_tb",
     "files": [
+      "tests/cases/acs_compare/acs_compare_cases_pkg.sv",
       "build/mlsd_top_eco1/src/tb/mlsd_ref_pkg.sv",
       "build/mlsd_top_eco1/src/tb/mlsd_bench_pkg.sv",
       "build/mlsd_top_eco1/src/tb/mlsd_pins.sv",
@@ -60,7 +61,8 @@
       "+test=gaps_extremes +seed=8",
       "+test=tail +seed=9",
       "+test=margin_align +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=acs_compare +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,6 +4,7 @@ package mlsd_bench_pkg;
   timeprecision 1ps;
 
   import mlsd_ref_pkg::*;
+  import acs_compare_cases_pkg::*;
 
   localparam int RING = 16384;
   localparam int CUM_RING = 262144;
@@ -2893,6 +2894,97 @@ package mlsd_bench_pkg;
       snapshot("test_mode final");
     endtask
 
+    // 12. Windows on which a single-bit change of an ACS compare decides differently
+
+    logic [335:0] case_blocks[$];
+    logic [47:0] case_lanes[$];
+
+    // Window position i of tile j in block b is lane 48b + 4j - D + i of the run of case blocks
+    function void place_window(int block_index, int tile, int case_index);
+      for (int i = 0; i < ACS_CASE_WIDTH; i++) begin
+        int lane;
+        int b;
+        int k;
+        logic [335:0] block;
+        logic [47:0] taken;
+        lane = LANES * block_index + 4 * tile - depth + i;
+        b = lane / LANES;
+        k = lane % LANES;
+
+        // Read, change and write back: a part select written straight into a queue element does not compile in Verilator
+        block = case_blocks[b];
+        taken = case_lanes[b];
+        if (taken[k]) fail($sformatf("internal: lane %0d of case block %0d taken twice", k, b));
+        taken[k] = 1'b1;
+        block[7 * k +: 7] = 7'(ACS_CASE_WINDOW[case_index][i]);
+        case_blocks[b] = block;
+        case_lanes[b] = taken;
+      end
+    endfunction
+
+    task test_acs_compare();
+      int first;
+      int placed;
+
+      if (depth != ACS_CASE_DEPTH) begin
+        fail($sformatf("the case windows hold %0d samples for warm-up depth %0d, the detector is built at %0d", ACS_CASE_WIDTH, ACS_CASE_DEPTH, depth));
+        return;
+      end
+      placed = 0;
+      first = 0;
+      while (first < ACS_CASE_COUNT) begin
+        int last;
+        int count;
+        string what;
+        last = first;
+        while (last + 1 < ACS_CASE_COUNT && ACS_CASE_ALPHA[last + 1] == ACS_CASE_ALPHA[first] && ACS_CASE_SCALE[last + 1] == ACS_CASE_SCALE[first]
+               && ACS_CASE_MARGIN[last + 1] == ACS_CASE_MARGIN[first])
+          last++;
+        count = last - first + 1;
+        what = $sformatf("acs_compare windows %0d to %0d", first, last);
+        set_channel(ACS_CASE_ALPHA[first], ACS_CASE_SCALE[first], 2);
+        idle_levels(ACS_CASE_ALPHA[first], ACS_CASE_SCALE[first], ACS_CASE_MARGIN[first], what);
+
+        // Each window goes to all twelve tiles, three tiles a block (j, j + 4, j + 8), whose windows do not
+        // overlap. Tiles 0 and 1 take their first samples from the block before, tiles 10 and 11 their last
+        // from the block after, so a channel block leads and one trails.
+        case_blocks.delete();
+        case_lanes.delete();
+        for (int b = 0; b < 4 * count + 2; b++) begin
+          case_blocks.push_back(isi_block(1'b0));
+          case_lanes.push_back('0);
+        end
+        for (int group = 0; group < 4; group++)
+          for (int c = 0; c < count; c++)
+            for (int tile = group; tile < TILES; tile += 4) begin
+              place_window(1 + group * count + c, tile, first + c);
+              placed++;
+            end
+
+        // The bench's own window cut must find each case window where it was placed
+        for (int group = 0; group < 4; group++)
+          for (int c = 0; c < count; c++) begin
+            int b;
+            b = 1 + group * count + c;
+            for (int tile = group; tile < TILES; tile += 4) begin
+              int window[MAX_WINDOW];
+              mlsd_reference::tile_window(case_blocks[b - 1], case_blocks[b], case_blocks[b + 1], depth, tile, window);
+              for (int i = 0; i < ACS_CASE_WIDTH; i++)
+                if (window[i] != ACS_CASE_WINDOW[first + c][i])
+                  fail($sformatf("internal: %s, tile %0d of case block %0d reads sample %0d at position %0d, placed %0d", what, tile, b, window[i], i, ACS_CASE_WINDOW[first + c][i]));
+            end
+          end
+
+        traffic = T_QUEUE;
+        foreach (case_blocks[b]) queue_block(case_blocks[b], 1'b1);
+        for (int i = 0; i < 4; i++) queue_block(random_bits(), 1'b0);
+        drain_queue();
+        snapshot(what);
+        first = last + 1;
+      end
+      note($sformatf("%0d case windows placed at every tile, %0d tile windows in all", ACS_CASE_COUNT, placed));
+    endtask
+
     // Watchdog
 
     task watchdog();
@@ -2945,6 +3037,7 @@ package mlsd_bench_pkg;
         "tail": test_tail();
         "margin_align": test_margin_align();
         "test_mode": test_test_mode();
+        "acs_compare": test_acs_compare();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 

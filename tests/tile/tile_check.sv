@@ -11,6 +11,12 @@ module tile_check #(
   localparam int DECISION_LATENCY = DEPTH + 4;
   localparam int FLAG_LATENCY = DEPTH + 5;
 
+  // The windows that tell ACS compare changes apart hold for one depth only. Each is loaded on CASE_HOLD edges
+  // in a row, so that every step and the flag of its first block see its own levels and threshold.
+  localparam bit PLAY_CASES = DEPTH == acs_compare_cases_pkg::ACS_CASE_DEPTH;
+  localparam int CASE_HOLD = DEPTH + 5;
+  localparam int CASE_EDGES = PLAY_CASES ? acs_compare_cases_pkg::ACS_CASE_COUNT * CASE_HOLD : 0;
+
   logic clk;
   logic [7*WIDTH-1:0] win_data;
   logic [127:0] lvl_data;
@@ -269,6 +275,25 @@ module tile_check #(
     return (pick(0, 1) == 1) ? 7'(pick(0, 15)) : 7'(pick(0, 127));
   endfunction
 
+  function automatic logic [127:0] case_levels(input int index);
+    logic [127:0] levels;
+    for (int previous = 0; previous < 4; previous++) begin
+      for (int current = 0; current < 4; current++) begin
+        levels[8*(4*previous+current) +: 8] = 8'(level_formula(acs_compare_cases_pkg::ACS_CASE_SCALE[index], acs_compare_cases_pkg::ACS_CASE_ALPHA[index], previous, current));
+      end
+    end
+    return levels;
+  endfunction
+
+  function automatic logic [7*WIDTH-1:0] case_window(input int index);
+    logic [7*WIDTH-1:0] window;
+    window = '0;
+    for (int position = 0; position < WIDTH && position < acs_compare_cases_pkg::ACS_CASE_WIDTH; position++) begin
+      window[7*position +: 7] = 7'(acs_compare_cases_pkg::ACS_CASE_WINDOW[index][position]);
+    end
+    return window;
+  endfunction
+
   // run
   int seed;
   int errors;
@@ -311,14 +336,20 @@ module tile_check #(
     margin_thresh = new_threshold();
 
     for (int edge_index = 1; edge_index <= cycles; edge_index++) begin
-      // inputs that this edge loads
-      if (pick(0, 7) == 0) begin
-        lvl_data = new_levels();
+      // inputs that this edge loads, the case windows first
+      if (edge_index <= CASE_EDGES) begin
+        lvl_data = case_levels((edge_index - 1) / CASE_HOLD);
+        margin_thresh = 7'(acs_compare_cases_pkg::ACS_CASE_MARGIN[(edge_index - 1) / CASE_HOLD]);
+        win_data = case_window((edge_index - 1) / CASE_HOLD);
+      end else begin
+        if (pick(0, 7) == 0) begin
+          lvl_data = new_levels();
+        end
+        if (pick(0, 3) == 0) begin
+          margin_thresh = new_threshold();
+        end
+        win_data = new_window(lvl_data);
       end
-      if (pick(0, 3) == 0) begin
-        margin_thresh = new_threshold();
-      end
-      win_data = new_window(lvl_data);
       window_at[edge_index] = win_data;
       level_at[edge_index] = lvl_data;
       threshold_at[edge_index] = margin_thresh;
@@ -375,6 +406,11 @@ module tile_check #(
     end
 
     $display("depth %0d seed %0d: %0d decisions and %0d flags checked, %0d flags set, %0d zero margins, %0d branch metrics at 63", DEPTH, seed, decisions_checked, flags_checked, flags_set, ties, saturated_metrics);
+    if (PLAY_CASES) begin
+      $display("depth %0d: %0d ACS compare case windows loaded on the first %0d edges", DEPTH, acs_compare_cases_pkg::ACS_CASE_COUNT, CASE_EDGES);
+    end else begin
+      $display("depth %0d: ACS compare case windows not loaded, they hold %0d samples for depth %0d", DEPTH, acs_compare_cases_pkg::ACS_CASE_WIDTH, acs_compare_cases_pkg::ACS_CASE_DEPTH);
+    end
     if (errors == 0 && model_errors == 0 && decisions_checked > 0) begin
       $display("TILE CHECK PASS");
     end else begin

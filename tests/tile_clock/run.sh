@@ -33,6 +33,7 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps --x-initial unique --x-
   $rtl/mlsd_config_pkg.sv $rtl/mlsd_bmu.sv $rtl/mlsd_acs.sv $rtl/mlsd_merge.sv $rtl/mlsd_tile.sv \
   $rtl/mlsd_sync.sv $rtl/mlsd_reset_mux.sv $rtl/mlsd_clock_gate.sv $rtl/mlsd_distributor.sv $rtl/mlsd_assembler.sv \
   $rtl/mlsd_regbank.sv $rtl/mlsd_top.sv \
+  tests/cases/acs_compare/acs_compare_cases_pkg.sv \
   tb/mlsd_ref_pkg.sv tb/mlsd_bench_pkg.sv tb/mlsd_pins.sv tb/mlsd_tb.sv tb/mlsd_tile_clock_tb.sv \
   > "$out/build.log" 2>&1 &&
 make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$out/build.log" 2>&1 \
