@@ -11,11 +11,13 @@ module tile_check #(
   localparam int DECISION_LATENCY = DEPTH + 4;
   localparam int FLAG_LATENCY = DEPTH + 5;
 
-  // The windows that tell ACS compare changes apart hold for one depth only. Each is loaded on CASE_HOLD edges
-  // in a row, so that every step and the flag of its first block see its own levels and threshold.
+  // The windows that tell ACS compare changes apart hold for one depth only. They follow the random edges, each
+  // loaded on CASE_HOLD edges in a row, so that every step and the flag of its first block see its own levels and
+  // threshold.
   localparam bit PLAY_CASES = DEPTH == acs_compare_cases_pkg::ACS_CASE_DEPTH;
   localparam int CASE_HOLD = DEPTH + 5;
-  localparam int CASE_EDGES = PLAY_CASES ? acs_compare_cases_pkg::ACS_CASE_COUNT * CASE_HOLD : 0;
+  // one more edge, so that the flag of the last case's first block is checked too
+  localparam int CASE_EDGES = PLAY_CASES ? acs_compare_cases_pkg::ACS_CASE_COUNT * CASE_HOLD + 1 : 0;
 
   logic clk;
   logic [7*WIDTH-1:0] win_data;
@@ -311,6 +313,7 @@ module tile_check #(
     int unbounded_margin;
     int saturated;
     int start;
+    int case_index;
     bit expected_flag;
 
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -321,9 +324,9 @@ module tile_check #(
     end
     random_state = 32'h9e3779b9 ^ 32'(seed);
     void'(next_random());
-    window_at = new[cycles + 1];
-    level_at = new[cycles + 1];
-    threshold_at = new[cycles + 1];
+    window_at = new[cycles + CASE_EDGES + 1];
+    level_at = new[cycles + CASE_EDGES + 1];
+    threshold_at = new[cycles + CASE_EDGES + 1];
     errors = 0;
     decisions_checked = 0;
     flags_checked = 0;
@@ -335,13 +338,9 @@ module tile_check #(
     lvl_data = new_levels();
     margin_thresh = new_threshold();
 
-    for (int edge_index = 1; edge_index <= cycles; edge_index++) begin
-      // inputs that this edge loads, the case windows first
-      if (edge_index <= CASE_EDGES) begin
-        lvl_data = case_levels((edge_index - 1) / CASE_HOLD);
-        margin_thresh = 7'(acs_compare_cases_pkg::ACS_CASE_MARGIN[(edge_index - 1) / CASE_HOLD]);
-        win_data = case_window((edge_index - 1) / CASE_HOLD);
-      end else begin
+    for (int edge_index = 1; edge_index <= cycles + CASE_EDGES; edge_index++) begin
+      // inputs that this edge loads, the case windows last
+      if (edge_index <= cycles) begin
         if (pick(0, 7) == 0) begin
           lvl_data = new_levels();
         end
@@ -349,6 +348,14 @@ module tile_check #(
           margin_thresh = new_threshold();
         end
         win_data = new_window(lvl_data);
+      end else begin
+        case_index = (edge_index - cycles - 1) / CASE_HOLD;
+        if (case_index >= acs_compare_cases_pkg::ACS_CASE_COUNT) begin
+          case_index = acs_compare_cases_pkg::ACS_CASE_COUNT - 1;
+        end
+        lvl_data = case_levels(case_index);
+        margin_thresh = 7'(acs_compare_cases_pkg::ACS_CASE_MARGIN[case_index]);
+        win_data = case_window(case_index);
       end
       window_at[edge_index] = win_data;
       level_at[edge_index] = lvl_data;
@@ -407,7 +414,7 @@ module tile_check #(
 
     $display("depth %0d seed %0d: %0d decisions and %0d flags checked, %0d flags set, %0d zero margins, %0d branch metrics at 63", DEPTH, seed, decisions_checked, flags_checked, flags_set, ties, saturated_metrics);
     if (PLAY_CASES) begin
-      $display("depth %0d: %0d ACS compare case windows loaded on the first %0d edges", DEPTH, acs_compare_cases_pkg::ACS_CASE_COUNT, CASE_EDGES);
+      $display("depth %0d: %0d ACS compare case windows loaded on the last %0d edges", DEPTH, acs_compare_cases_pkg::ACS_CASE_COUNT, CASE_EDGES);
     end else begin
       $display("depth %0d: ACS compare case windows not loaded, they hold %0d samples for depth %0d", DEPTH, acs_compare_cases_pkg::ACS_CASE_WIDTH, acs_compare_cases_pkg::ACS_CASE_DEPTH);
     end
