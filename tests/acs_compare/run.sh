@@ -6,31 +6,11 @@ set -euo pipefail
 
 out=$1
 patch_file=${2:-}
-rtl=rtl
-
-rm -rf "$out"
-mkdir -p "$out"
-if [ -n "$patch_file" ]; then
-  cp -r rtl "$out/rtl"
-  patch -s -p1 -d "$out" < "$patch_file"
-  rtl=$out/rtl
-fi
+source "$(dirname "$0")/../bench_build.sh"
+prepare_rtl "$out" "$patch_file"
 
 # build
-# As for the tile clock check, the C++ is split and built at -O1, because the default optimization takes far longer.
-verilator --cc --main --exe --timing --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  --output-groups 4 --output-split-cfuncs 1000 --prefix Vbench \
-  --top-module mlsd_tb -Mdir "$out/obj" -o bench \
-  $rtl/cells/ICGx1_ASAP7_75t_L.sv $rtl/cells/INVx1_ASAP7_75t_L.sv $rtl/cells/AO22x1_ASAP7_75t_L.sv \
-  $rtl/mlsd_config_pkg.sv $rtl/mlsd_bmu.sv $rtl/mlsd_acs.sv $rtl/mlsd_merge.sv $rtl/mlsd_tile.sv \
-  $rtl/mlsd_sync.sv $rtl/mlsd_reset_mux.sv $rtl/mlsd_clock_gate.sv $rtl/mlsd_distributor.sv $rtl/mlsd_assembler.sv \
-  $rtl/mlsd_regbank.sv $rtl/mlsd_top.sv \
-  tests/cases/acs_compare/acs_compare_cases_pkg.sv \
-  tb/mlsd_ref_pkg.sv tb/mlsd_bench_pkg.sv tb/mlsd_pins.sv tb/mlsd_tb.sv \
-  > "$out/build.log" 2>&1 &&
-make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$out/build.log" 2>&1 \
-  || { tail -30 "$out/build.log"; echo "ACS COMPARE FAIL: the bench did not build"; exit 1; }
+build_bench "$out" mlsd_tb || { tail -30 "$out/build.log"; echo "ACS COMPARE FAIL: the bench did not build"; exit 1; }
 
 # bench runs
 failures=0
