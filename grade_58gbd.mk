@@ -69,7 +69,7 @@ $(G58_TILE_GDS): $(G58_TILE)/6_final_gds.md5
 $(G58_TILE)/views_%.md5: $(G58_TILE)/6_final.odb $(G58_TILE_SETUP) $(G58_TILE_SDC) flow/mlsd_tile/grade_58gbd_views.tcl FORCE
 	$(call content_stamp,$(PNR_RUN))
 
-$(G58_TILE_LEF) $(G58_TILE_LIB_SS) &: $(G58_TILE)/views_ss.md5
+$(G58_TILE_LEF) $(G58_TILE_LIB_SS) &: $(G58_TILE)/views_ss.md5 | $(TILE_LEF)
 	$(call run_stage,$(G58_TILE)/views_ss.log,BUILD_DIR=$(G58_TILE) VIEW_CORNER=ss $(PNR_RUN) flow/mlsd_tile/grade_58gbd_views.tcl)
 	@sed '/LAYER SLVT[NP] ;/,+1d' $(G58_TILE_LEF) | cmp -s - $(TILE_LEF) || { \
 		echo "the grade's tile abstract differs from the standard tile's beyond the SLVT implants"; exit 1; }
