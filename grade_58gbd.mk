@@ -176,7 +176,9 @@ grade-58gbd-top: $(G58_TOP)/6_final.gds
 grade-58gbd-top-views: $(G58_VIEW_FILES)
 grade-58gbd-timing: $(G58_TIMING_TILE) $(G58_TIMING_TOP) $(G58_TILE)/timing/classes_before.txt $(G58_TILE)/timing/classes_after.txt
 	@cat $^
-grade-58gbd: grade-58gbd-constraints grade-58gbd-tile grade-58gbd-top grade-58gbd-top-views
+# The grade's top sign-off also reads ECO 1's patched sources and their synthesis.
+grade-58gbd: grade-58gbd-constraints grade-58gbd-tile grade-58gbd-top grade-58gbd-top-views top-eco1-src \
+	$(ECO1)/1_synth.v
 
 clean-grade-58gbd:
 	rm -rf $(G58_TILE) $(G58_TOP)
