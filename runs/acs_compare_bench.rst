@@ -109,7 +109,7 @@ In the grade tile's draw, ``acs_compare`` is the run that catches survivors
     18,all,caught,"test=acs_compare,seed=12,period_ns=0.8275","rtl/mlsd_acs.sv:44: backward_step[2].u_acs.state_select[1].branch[13] stuck at 0 ..."
 
 The top's survivors are the four that ``tb/README.rst`` explains, unchanged.
-The runs now take 52 to 56 s together, which sign-off notes as over its 40 s
+The runs now take 48 to 53 s together, which sign-off notes as over its 40 s
 guide (they took about 42 to 56 s before, depending on the load). The new run
 takes about 1.4 s of it.
 
@@ -118,17 +118,53 @@ What did not change
 
 No RTL, constraint, flow script or layout changed. ``eco/eco1.patch`` applies
 to the new bench with a one-line offset, and the ECO 1 bench runs pass in the
-mlsd_top_eco1 run above. BYTES_LINE
+mlsd_top_eco1 run above. The clean clones below rebuilt every
+level's DEF and GDS to the bytes of its release (MD5 of DEF and GDS: tile
+``3d156655`` and ``c1de4243``, 1.0 top ``12a9e45f`` and ``aac1c29d``, ECO 1
+top ``081dc606`` and ``ce92b22e``, grade tile ``adef4e5d`` and ``38164e35``,
+grade top ``f455fc6b`` and ``1fff7764``).
 
 CI and the whole run
 --------------------
 
-CI_LINE
+CI passed on a clean clone of ``cf9f623`` with an empty HOME in 1,278 s
+(21.3 minutes), beside a whole sign-off run, against 22.3 minutes at release
+1.2. The new run's mutants take little of it, and CI's new steps, the search's
+repeat and its inert case, take about 20 s. Nothing moved out of CI.
 
-WHOLE_LINE
+``make signoff`` with the release bars (``SIGNOFF_RUN="signoff run
+--release"``, an empty HOME) ran on clean clones in two halves, so that it
+fit in the time at hand. On commit ``cf9f623``, ``make signoff`` passed its
+standard half: mlsd_tile SIGNOFF PASS (28 checks, setup +62.1 ps, hold
++9.8 ps), mlsd_top SIGNOFF PASS (30, +96.5 ps, +14.0 ps), mlsd_top_eco1
+SIGNOFF PASS (31, +96.4 ps, +14.0 ps), then every standard check (``make
+checks depth-check unit-tests tile-clock-check acs-compare-check
+acs-compare-cases signoff-scripts tile-under-top model-check-handoff`` and
+``make eco1-checks``). It was stopped as its grade half began.
+
+``make signoff-58gbd`` ran on a clean clone of its own. On ``cf9f623`` it
+stopped at once: the grade's abstract is compared with the standard tile's,
+which nothing in the grade's half built (fixed in ``cef30f6`` with an
+order-only prerequisite). On ``cef30f6`` it passed mlsd_tile_58gbd (SIGNOFF
+PASS, 29 checks, setup +20.2 ps, hold +9.8 ps, mutants 30 of 30) and failed mlsd_top_58gbd on 14 checks::
+
+    FAIL  design       2 of 4 items passed, 0 s
+    SIGNOFF FAIL mlsd_top_58gbd (not signed off): 17 passed; failed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, macros, power, ir, levels, goals, record; not applicable: antenna, rebuilt, faults
+
+Every failure reads "there is no file build/mlsd_top_eco1/src/..." or
+"files.synth: there is no file build/mlsd_top_eco1/1_synth.v". The grade's
+top takes ECO 1's patched sources and synthesis, which only the standard
+half built. ``make grade-58gbd`` builds them since ``72c82e3``, and the
+grade top's release run and ``make grade-58gbd-checks`` were started again
+on the same clone after that fix. Their result is not in this record yet.
 
 Not done
 --------
+
+- ``make signoff`` did not run as one command on one commit. Its standard
+  half ran on ``cf9f623`` and its grade half on ``cef30f6`` and
+  ``72c82e3``, which change only test scripts' structure, make
+  prerequisites and documents.
 
 - The hand-applied changes in ``tests/cases/acs_compare`` are a reading of
   sign-off's mutants, not copies of them. Only the mutant check shows that the

@@ -301,6 +301,26 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 0
      - 2,662
      - `grade_58gbd`_
+   * - ACS compare bench, mutant checks of five levels
+     - all
+     - bench, coverage, mutants, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `acs_compare_bench`_
+   * - ``make signoff`` on a clean clone, release bars
+     - all
+     - whole runs, PASS at four levels, grade top open
+     - +62.1 (tile, sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - n/a
+     - `acs_compare_bench`_
 
 The RTL was frozen at commit ``ed2d140``, after the reset selects were built
 from kit cells to close the top's reset crossing. The whole runs above are on
@@ -317,3 +337,4 @@ that RTL, and ``signoff.csv`` holds their recorded figures.
 .. _eco1: eco1.rst
 .. _release_1_1: release_1_1.rst
 .. _grade_58gbd: grade_58gbd.rst
+.. _acs_compare_bench: acs_compare_bench.rst
