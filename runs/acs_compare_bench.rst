@@ -130,7 +130,9 @@ CI and the whole run
 CI passed on a clean clone of ``cf9f623`` with an empty HOME in 1,278 s
 (21.3 minutes), beside a whole sign-off run, against 22.3 minutes at release
 1.2. The new run's mutants take little of it, and CI's new steps, the search's
-repeat and its inert case, take about 20 s. Nothing moved out of CI.
+repeat and its inert case, take about 20 s. Nothing moved out of CI. On a
+clean clone of ``72c82e3``, after the fixes below, CI passed again in 1,210 s
+(20.2 minutes) beside the grade top's sign-off run.
 
 ``make signoff`` with the release bars (``SIGNOFF_RUN="signoff run
 --release"``, an empty HOME) ran on clean clones in two halves, so that it
