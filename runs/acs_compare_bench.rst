@@ -158,7 +158,14 @@ Every failure reads "there is no file build/mlsd_top_eco1/src/..." or
 top takes ECO 1's patched sources and synthesis, which only the standard
 half built. ``make grade-58gbd`` builds them since ``72c82e3``, and the
 grade top's release run and ``make grade-58gbd-checks`` were started again
-on the same clone after that fix. Their result is not in this record yet.
+on the same clone after that fix. The release run ended in SIGNOFF PASS
+mlsd_top_58gbd (31 checks, setup +35.7 ps, hold +14.0 ps, 192.4 mW, 64 cells
+resized and nothing else changed, mutants 28 of 30 and 18 of 20) after 3,289 s.
+``make grade-58gbd-checks`` then passed in 625 s (flat timing in every
+mode, scan shift of 79 chains, four-state, floorplan, slices, Vt, the tile's
+flow gate and equivalence, the model check with the decision outputs at
+-4.3 ps around the models as before, and the tile under the top's wires with
+34 margins).
 
 Not done
 --------

@@ -313,7 +313,7 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - `acs_compare_bench`_
    * - ``make signoff`` on a clean clone, release bars
      - all
-     - whole runs, PASS at four levels, grade top open
+     - whole runs, PASS at all five levels
      - +62.1 (tile, sign-off)
      - 0
      - +9.8
