@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from layout_reader import Def, Lef, ReadError, kit_lef, kit_liberty, latest_def  # noqa: E402
+from layout_reader import Def, Lef, ReadError, kit_lef, kit_liberty, latest_def, plain_name  # noqa: E402
 from scan_chains import Design, clock_source, is_scan_flop, trace_chains  # noqa: E402
 
 UTILIZATION_LIMIT_PCT = 68.0
@@ -36,6 +36,15 @@ CLOCK_PORTS = {"mlsd_tile": {"clk": "core_clk"}, "mlsd_top": {"core_clk": "core_
 SYNC_FIRST_STAGE = re.compile(r"_sync\b.*first_stage")
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP)")
+
+# port registers of the top, by their RTL names: the sample input register and the decision output register
+INPUT_REGISTER = re.compile(r"^u_distributor\.input_block\[\d+\]\$")
+OUTPUT_REGISTER = re.compile(r"^u_assembler\.dec_(data\[\d+\]|valid)\$")
+INPUT_REGISTERS = 336
+OUTPUT_REGISTERS = 97
+# The plan puts the output register at the hub's east side: half of its flops within this distance of the hub's east
+# edge.
+OUTPUT_MEDIAN_UM = 10.0
 
 
 class Report:
@@ -328,7 +337,46 @@ def check_tiles(layout, tile_lef, report):
     die = layout.die_box()
     notch = ((boxes[7][2] + boxes[8][0]) // 2, (boxes[4][3] + boxes[2][1]) // 2, die[2], die[3])
     corner = inner_corner(layout, notch)
-    return (corner[0], corner[1], die[2], die[3])
+    return (corner[0], corner[1], die[2], die[3]), slot_box
+
+
+def check_port_registers(layout, slot_box, report):
+    """The input register at the hub's west side and the output register at its east side, as the plan places them:
+    each flop in the hub's slot or the channels around it, every output flop east of every input flop, and half of
+    the output flops within OUTPUT_MEDIAN_UM of the hub's east edge."""
+    hub = slot_box["hub"]
+    channel = round(CHANNEL_LIMIT_UM * layout.dbu)
+    reach = (hub[0] - channel, hub[1] - channel, hub[2] + channel, hub[3] + channel)
+    found = {"input": [], "output": []}
+    for component in layout.components.values():
+        name = plain_name(component.name)
+        for kind, pattern in (("input", INPUT_REGISTER), ("output", OUTPUT_REGISTER)):
+            if pattern.match(name):
+                if component.x is None:
+                    report.miss(f"{kind} register {name} is not placed")
+                else:
+                    found[kind].append((component.x, component.y, name))
+    for kind, count in (("input", INPUT_REGISTERS), ("output", OUTPUT_REGISTERS)):
+        if len(found[kind]) != count:
+            raise ReadError(f"found {len(found[kind])} {kind} register flops, not {count}")
+    outside = [name for kind in found for x, y, name in found[kind]
+               if not (reach[0] <= x <= reach[2] and reach[1] <= y <= reach[3])]
+    east_input = max(x for x, y, name in found["input"])
+    west_output = min(found["output"])
+    xs = sorted(x for x, y, name in found["output"])
+    median = xs[len(xs) // 2]
+    report.figure(f"port registers: input flops {layout.um(min(x for x, y, n in found['input']) - hub[0]):.1f} to "
+                  f"{layout.um(east_input - hub[0]):.1f} um from the hub's west edge, output flops "
+                  f"{layout.um(west_output[0] - hub[0]):.1f} to {layout.um(xs[-1] - hub[0]):.1f} um, their median "
+                  f"{layout.um(median - hub[2]):+.1f} um from its east edge (east positive, limit {OUTPUT_MEDIAN_UM:g} "
+                  f"either way)")
+    if outside:
+        report.miss(f"{len(outside)} port register flops outside the hub and its channels: {', '.join(sorted(outside)[:3])}")
+    if west_output[0] <= east_input:
+        report.miss(f"output register flop {west_output[2]} stands west of an input register flop")
+    if abs(layout.um(median - hub[2])) > OUTPUT_MEDIAN_UM:
+        report.miss(f"the output register's median flop is {abs(layout.um(median - hub[2])):.1f} um from the hub's "
+                    f"east edge, over {OUTPUT_MEDIAN_UM:g}")
 
 
 def check_notch(layout, lef, notch, report):
@@ -489,8 +537,9 @@ def main():
             tile_lef_path = args.tile_lef or os.environ.get("TILE_LEF") or "build/mlsd_tile/mlsd_tile.lef"
             tile_lef = Lef([tile_lef_path])
             lef.macros.update(tile_lef.macros)
-            notch = check_tiles(layout, tile_lef, report)
+            notch, slot_box = check_tiles(layout, tile_lef, report)
             check_notch(layout, lef, notch, report)
+            check_port_registers(layout, slot_box, report)
             check_top_pins(layout, notch, report)
             check_layer_settings(level, settings, report)
             tile_def = args.tile_def or latest_def("mlsd_tile")
