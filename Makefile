@@ -166,6 +166,9 @@ include eco.mk
 # the 58 GBd grade: the tile's timing ECO and the ECO 1 top with that tile, at 827.5 ps
 include grade_58gbd.mk
 
+# ECO 2 of the 58 GBd grade's top: swaps on the decision output paths for the chip's reading of its models
+include grade_58gbd_eco2.mk
+
 # hand-off views of both levels, and the check of the top's timing models against its layout
 include handoff.mk
 
@@ -178,6 +181,7 @@ include tests/flow/signoff_scripts.mk
 include tests/flow/tile_under_top.mk
 include tests/flow/eco_checks.mk
 include tests/flow/grade_checks.mk
+include tests/flow/grade_eco2_checks.mk
 
 # model
 .PHONY: model-check
