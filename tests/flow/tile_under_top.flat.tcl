@@ -117,3 +117,37 @@ dict for {name selection} $groups {
     }
     puts [format "FLAT %s %s %s: slack %.1f ps, endpoint %s" $name $check $corner $slack $endpoint]
 }
+
+# port groups, as the model check groups them, in sign-off's reading and without the credit of the clock path that a
+# port register shares with the budgets' reference register
+set port_groups [list \
+    samples [list [list -from [get_ports {smp_data[*] smp_valid}]]] \
+    decisions [list [list -to [get_ports {dec_data[*] dec_valid}]]] \
+    apb [list [list -from [get_ports {psel penable pwrite paddr[*] pwdata[*]}]] \
+        [list -to [get_ports {prdata[*] pready pslverr}]]] \
+    scan [list [list -from [get_ports {scan_in[*]}]] [list -to [get_ports {scan_out[*]}]]]]
+proc port_slack {selections side} {
+    set worst ""
+    set endpoint ""
+    foreach selection $selections {
+        foreach path_end [find_timing_paths -path_delay $side {*}$selection -group_path_count 1 -endpoint_path_count 1] {
+            set slack [expr {[$path_end slack] * 1e12}]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set endpoint [get_full_name [[$path_end path] pin]]
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "no $side path for $selections"
+    }
+    return [list $worst $endpoint]
+}
+dict for {name selections} $port_groups {
+    lassign [port_slack $selections $side] credited endpoint
+    set ::sta_crpr_enabled 0
+    lassign [port_slack $selections $side] plain plain_endpoint
+    set ::sta_crpr_enabled 1
+    puts [format "PORTS %s %s %s: slack %.1f ps, without the credit %.1f ps, endpoint %s" $name $check $corner \
+        $credited $plain $plain_endpoint]
+}

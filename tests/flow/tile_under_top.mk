@@ -10,12 +10,14 @@ UNDER_TOP_CASES := tests/cases/tile_under_top
 UNDER_TOP_TILE := $(TILE)
 UNDER_TOP_GRADE :=
 UNDER_TOP_TILE_SDC :=
+# the top's mode, func unless a grade's check names another
+UNDER_TOP_MODE := func
 
 # $(call under_top,FOLDER,TOP DATABASE,MORE OPTIONS)
 under_top = $(PYTHON) tests/flow/tile_under_top.py --run '$(TIMING_RUN)' --threads $(CHECK_THREADS) --out $(1) \
 	--top-db $(2) --tile-db $(UNDER_TOP_TILE)/6_final.odb --tile-lef $(UNDER_TOP_TILE)/mlsd_tile.lef \
 	--tile-netlist $(UNDER_TOP_TILE)/6_final.v --tile-spef $(UNDER_TOP_TILE)/6_final.spef \
-	--top-netlist $(TOP)/6_final.v --top-spef $(TOP)/6_final.spef --top-sdc constraints/mlsd_top/func$(UNDER_TOP_GRADE).sdc \
+	--top-netlist $(TOP)/6_final.v --top-spef $(TOP)/6_final.spef --top-sdc constraints/mlsd_top/$(UNDER_TOP_MODE)$(UNDER_TOP_GRADE).sdc \
 	$(if $(UNDER_TOP_TILE_SDC),--tile-sdc $(UNDER_TOP_TILE_SDC)) $(3)
 
 .PHONY: tile-under-top tile-under-top-cases
