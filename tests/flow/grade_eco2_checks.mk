@@ -44,18 +44,22 @@ grade-58gbd-eco2-checks-cases: grade-58gbd-constraints
 	$(MAKE) -j 1 grade-58gbd-eco2-margin-cases
 
 # tile under the ECO top's wires, in the functional mode as for the other tops, and in shift, where the tiles' scan
-# paths are timed. Bypass stops every tile clock, so no path inside a tile is timed there.
-grade-58gbd-eco2-tile-under-top-cases: TOP = $(G58E2_TOP)
-grade-58gbd-eco2-tile-under-top-cases: UNDER_TOP_TILE = $(G58_TILE)
-grade-58gbd-eco2-tile-under-top-cases: UNDER_TOP_GRADE = _58gbd
-grade-58gbd-eco2-tile-under-top-cases: UNDER_TOP_TILE_SDC = constraints/mlsd_tile/mlsd_tile_58gbd.sdc
-grade-58gbd-eco2-tile-under-top-cases: UNDER_TOP_DIR = $(G58E2_VERIFY)/tile_under_top
-grade-58gbd-eco2-tile-under-top:
-	@for mode in func shift; do \
-		$(MAKE) --no-print-directory tile-under-top TOP=$(G58E2_TOP) UNDER_TOP_TILE=$(G58_TILE) UNDER_TOP_GRADE=_58gbd \
-			UNDER_TOP_TILE_SDC=constraints/mlsd_tile/mlsd_tile_58gbd.sdc UNDER_TOP_MODE=$$mode \
-			UNDER_TOP_DIR=$(G58E2_VERIFY)/tile_under_top$$([ $$mode = func ] || echo _$$mode) || exit 1; \
-	done
+# paths are timed. Bypass stops every tile clock, so no path inside a tile is timed there. As for the grade, TOP
+# names the ECO's top for these targets alone, which have no file as a prerequisite.
+G58E2_UNDER_TOP := grade-58gbd-eco2-tile-under-top-func grade-58gbd-eco2-tile-under-top-shift \
+	grade-58gbd-eco2-tile-under-top-cases
+$(G58E2_UNDER_TOP): TOP = $(G58E2_TOP)
+$(G58E2_UNDER_TOP): UNDER_TOP_TILE = $(G58_TILE)
+$(G58E2_UNDER_TOP): UNDER_TOP_GRADE = _58gbd
+$(G58E2_UNDER_TOP): UNDER_TOP_TILE_SDC = constraints/mlsd_tile/mlsd_tile_58gbd.sdc
+grade-58gbd-eco2-tile-under-top-func grade-58gbd-eco2-tile-under-top-cases: UNDER_TOP_DIR = $(G58E2_VERIFY)/tile_under_top
+grade-58gbd-eco2-tile-under-top-shift: UNDER_TOP_DIR = $(G58E2_VERIFY)/tile_under_top_shift
+grade-58gbd-eco2-tile-under-top-shift: UNDER_TOP_MODE = shift
+
+.PHONY: grade-58gbd-eco2-tile-under-top-func grade-58gbd-eco2-tile-under-top-shift
+grade-58gbd-eco2-tile-under-top: grade-58gbd-eco2-tile-under-top-func grade-58gbd-eco2-tile-under-top-shift
+grade-58gbd-eco2-tile-under-top-func grade-58gbd-eco2-tile-under-top-shift:
+	@$(call under_top,$(UNDER_TOP_DIR),$(TOP)/6_final.odb)
 grade-58gbd-eco2-tile-under-top-cases: tile-under-top-cases
 
 # The port groups around the hand-off models at or above the margin, and the margin above every difference between
