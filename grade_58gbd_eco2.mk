@@ -21,7 +21,7 @@ G58E2_RUN := ECO2_SETUP_TARGET=$(ECO2_SETUP_TARGET) ECO2_HOLD_FLOOR=$(ECO2_HOLD_
 
 # the ECO on the routed grade top, then timing at SS and FF on extracted wires
 $(G58E2_TOP)/6_final.md5: $(G58_TOP)/6_final.odb $(G58_TOP)/6_final.spef $(G58_TILE_VIEWS) $(TOP_SETUP) flow/lib/asap7_slvt.tcl \
-		$(G58_TOP_SDC) flow/mlsd_top/grade_58gbd_eco2.tcl FORCE
+		$(G58_TOP_SDC) flow/mlsd_top/grade_58gbd_eco2.tcl flow/mlsd_top/grade_session.tcl FORCE
 	$(call content_stamp,$(G58E2_RUN))
 
 $(G58E2_TOP)/6_final.odb $(G58E2_TOP)/6_final.def $(G58E2_TOP)/6_final.v $(G58E2_TOP)/6_final.sdc $(G58E2_TOP)/6_final.spef &: $(G58E2_TOP)/6_final.md5
@@ -76,7 +76,8 @@ G58E2_PATHS_SPEF_before := $(G58_TOP)/6_final.spef
 G58E2_PATHS_DB_after := $(G58E2_TOP)/6_final.odb
 G58E2_PATHS_SPEF_after := $(G58E2_TOP)/6_final.spef
 
-$(G58E2_TOP)/paths/%.txt: $(G58E2_TOP)/6_final.odb $(G58_TILE_VIEWS) $(TOP_SETUP) $(G58_TOP_SDC) flow/mlsd_top/port_paths.tcl
+$(G58E2_TOP)/paths/%.txt: $(G58E2_TOP)/6_final.odb $(G58_TILE_VIEWS) $(TOP_SETUP) $(G58_TOP_SDC) flow/mlsd_top/port_paths.tcl \
+		flow/mlsd_top/grade_session.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,$(basename $@).log,FLOW_THREADS=$(CHECK_THREADS) $(G58_TILE_ENV) PATHS_DB=$(G58E2_PATHS_DB_$*) \
 		PATHS_SPEF=$(G58E2_PATHS_SPEF_$*) PATHS_REPORT=$@ $(PNR_RUN) flow/mlsd_top/port_paths.tcl)

@@ -36,14 +36,19 @@ def attribute(text, name):
     return match.group(1).strip().strip('"') if match else None
 
 
-def read(path):
-    """Header figures and {(pin, related pin, timing type, early or late, table): first value} of a view."""
+def library(path):
+    """The body of a view's one library group."""
     with open(path) as handle:
         text = handle.read()
     libraries = list(blocks(text, "library"))
     if len(libraries) != 1:
         raise ValueError(f"{path} holds {len(libraries)} libraries")
-    body = libraries[0][1]
+    return libraries[0][1]
+
+
+def read(path):
+    """Header figures and {(pin, related pin, timing type, early or late, table): first value} of a view."""
+    body = library(path)
     supply = re.search(r'voltage_map\s*\(\s*"?VDD"?\s*,\s*([-0-9.]+)\s*\)', body)
     header = {"nom_voltage": attribute(body, "nom_voltage"), "nom_temperature": attribute(body, "nom_temperature"),
               "VDD": supply.group(1) if supply else None}

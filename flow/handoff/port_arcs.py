@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from check_views import attribute, blocks  # noqa: E402
+from check_views import attribute, blocks, library  # noqa: E402
 
 DECISION_LOAD_FF = 4.0
 DECISIONS = re.compile(r"^dec_(data\[\d+\]|valid)$")
@@ -51,12 +51,7 @@ def first_row_at(table, template, load):
 
 def arcs(path):
     """{(group, arc): [(value, port)]} of one model"""
-    with open(path) as handle:
-        text = handle.read()
-    libraries = list(blocks(text, "library"))
-    if len(libraries) != 1:
-        raise ValueError(f"{path} holds {len(libraries)} libraries")
-    body = libraries[0][1]
+    body = library(path)
     shapes = templates(body)
     found = {}
     for pin, pin_body in blocks(body, "pin"):

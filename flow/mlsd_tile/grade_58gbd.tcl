@@ -32,23 +32,6 @@ puts [slack_line "start at 827.5 ps"]
 set setup_target 15.0
 set hold_floor 10.0
 
-# data-path cells of a path, from the endpoint back to the launching register or port
-proc path_cells {path_end} {
-    set block [ord::get_db_block]
-    set cells {}
-    foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output"} {
-            continue
-        }
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {[[$inst getMaster] isSequential]} {
-            break
-        }
-        lappend cells $inst
-    }
-    return $cells
-}
-
 # Each pass takes every endpoint below the target and swaps each LVT cell on its worst path to its SLVT twin. A pass
 # that leaves the worst slack where it was stops the loop.
 set swapped {}
@@ -61,15 +44,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     }
     set count 0
     foreach path_end $ends {
-        foreach inst [path_cells $path_end] {
-            set twin [slvt_twin [[$inst getMaster] getName]]
-            if {$twin eq ""} {
-                continue
-            }
-            replace_cell [$inst getName] $twin
-            dict set swapped [$inst getName] $pass
-            incr count
-        }
+        incr count [swap_to_slvt [path_cells $path_end] $pass swapped]
     }
     set worst [sta::worst_slack -max -scene ss]
     puts [format "pass %d: %d endpoints below %.0f ps, %d cells swapped, %s" $pass [llength $ends] $setup_target \
@@ -138,12 +113,7 @@ puts [format "hold: %d endpoints below %.0f ps at FF, %d swapped cells returned 
 puts [slack_line "after the swaps"]
 
 # swap list
-set report [open $build_dir/6_final_swaps.txt w]
-puts $report "instance pass slvt_master"
-dict for {name pass} $swapped {
-    puts $report "$name $pass [[[[ord::get_db_block] findInst $name] getMaster] getName]"
-}
-close $report
+write_swaps $build_dir/6_final_swaps.txt $swapped
 
 # The database and the DEF are written ahead of the extraction, which drops the router's patches.
 write_db $build_dir/6_final.odb

@@ -57,31 +57,6 @@ proc slack_line {label} {
 puts [slack_line "start at 827.5 ps"]
 set start_hold [sta::worst_slack -min -scene ff]
 
-# data-path cells of a path, from its end back to the launching register or port; the tiles are never touched
-proc path_cells {path_end} {
-    set block [ord::get_db_block]
-    set cells {}
-    foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output"} {
-            continue
-        }
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} {
-            continue
-        }
-        # a port has no instance in the database
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-            break
-        }
-        lappend cells $inst
-    }
-    return $cells
-}
-
 # Each pass swaps every LVT cell on the worst path of each endpoint below its group's target.
 set swapped {}
 for {set pass 1} {$pass <= 6} {incr pass} {
@@ -90,15 +65,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     dict for {name selection} $port_groups {
         foreach path_end [group_paths $selection max ss [dict get $targets $name]] {
             incr ends
-            foreach inst [path_cells $path_end] {
-                set twin [slvt_twin [[$inst getMaster] getName]]
-                if {$twin eq ""} {
-                    continue
-                }
-                replace_cell [$inst getName] $twin
-                dict set swapped [$inst getName] $pass
-                incr count
-            }
+            incr count [swap_to_slvt [path_cells $path_end] $pass swapped]
         }
     }
     puts [format "pass %d: %d paths below their targets, %d cells swapped, %s" $pass $ends $count \
@@ -142,24 +109,9 @@ if {[sta::worst_slack -min -scene ff] < $start_hold - 0.05} {
     error [format "hold at FF falls from %.1f to %.1f ps" $start_hold [sta::worst_slack -min -scene ff]]
 }
 
-set report [open $build_dir/6_final_swaps.txt w]
-puts $report "instance pass slvt_master"
-dict for {name pass} $swapped {
-    puts $report "$name $pass [[[[ord::get_db_block] findInst $name] getMaster] getName]"
-}
-close $report
+write_swaps $build_dir/6_final_swaps.txt $swapped
 
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_sdc $build_dir/6_final.sdc
-
-# timing on extracted wires
-extract_wires $build_dir/6_final.spef $top_corners
-foreach corner $top_corners {
-    puts [format "%s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
-        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-}
+# the final files, and timing on extracted wires
+write_swapped_top $build_dir $top_corners
 puts [slack_line "final"]
 report_top_paths $build_dir/6_final_timing.rpt {ss ff}

@@ -3,24 +3,10 @@
 # decision registers share with the budgets' reference register. Registers and the clock tree keep their masters,
 # so every clock arrival and the reference stay as released. Then timing at SS and FF on extracted wires.
 
-set top_corners {ss ff}
-source flow/mlsd_top/setup.tcl
-source flow/lib/asap7_slvt.tcl
-set sdc_file constraints/mlsd_top/func_58gbd.sdc
-
-read_db $::env(ECO_START)
-read_lef $kit_slvt_lef
-read_kit_slvt_liberty $top_corners
-set_top_rc
-
-# The swaps change no wire, so the start's parasitics hold until the final extraction. They are read ahead of the
-# constraints, as sign-off and the hand-off read them, since the port budgets take the register nearest the mean clock
-# arrival as their reference when the constraints are read.
-foreach corner $top_corners {
-    read_spef -corner $corner $::env(ECO_START_SPEF)
-}
-set ::clock_tree_built 1
-read_sdc $sdc_file
+# The swaps change no wire, so the start's parasitics hold until the final extraction.
+set grade_db $::env(ECO_START)
+set grade_spef $::env(ECO_START_SPEF)
+source flow/mlsd_top/grade_session.tcl
 
 # Targets, derived in doc/plan.rst (58 GBd grade, decision outputs): the chip times the decision outputs around the
 # top's models without the shared clock path's credit, so the decisions are taken to their setup target at SS
@@ -63,31 +49,6 @@ credit 1
 set start_setup [sta::worst_slack -max -scene ss]
 set start_hold [sta::worst_slack -min -scene ff]
 
-# data-path cells of a path, from its end back to the launching register; registers, the clock tree and the tiles
-# are never touched
-proc path_cells {path_end} {
-    set block [ord::get_db_block]
-    set cells {}
-    foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output"} {
-            continue
-        }
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} {
-            continue
-        }
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-            break
-        }
-        lappend cells $inst
-    }
-    return $cells
-}
-
 # Each pass swaps every LVT cell on the worst path of each decision output below the target.
 set swapped {}
 for {set pass 1} {$pass <= 6} {incr pass} {
@@ -96,15 +57,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         -endpoint_path_count 1 -slack_max $setup_target]
     set count 0
     foreach path_end $path_ends {
-        foreach inst [path_cells $path_end] {
-            set twin [slvt_twin [[$inst getMaster] getName]]
-            if {$twin eq ""} {
-                continue
-            }
-            replace_cell [$inst getName] $twin
-            dict set swapped [$inst getName] $pass
-            incr count
-        }
+        incr count [swap_to_slvt [path_cells $path_end] $pass swapped]
     }
     credit 1
     puts [format "pass %d: %d outputs below %.1f ps, %d cells swapped, %s" $pass [llength $path_ends] $setup_target \
@@ -150,25 +103,10 @@ if {[sta::worst_slack -max -scene ss] < $start_setup - 0.05} {
     error [format "setup at SS falls from %.1f to %.1f ps" $start_setup [sta::worst_slack -max -scene ss]]
 }
 
-set report [open $build_dir/6_final_swaps.txt w]
-puts $report "instance pass slvt_master"
-dict for {name pass} $swapped {
-    puts $report "$name $pass [[[[ord::get_db_block] findInst $name] getMaster] getName]"
-}
-close $report
+write_swaps $build_dir/6_final_swaps.txt $swapped
 
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_sdc $build_dir/6_final.sdc
-
-# timing on extracted wires
-extract_wires $build_dir/6_final.spef $top_corners
-foreach corner $top_corners {
-    puts [format "%s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
-        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-}
+# the final files, and timing on extracted wires
+write_swapped_top $build_dir $top_corners
 puts [slack_line "final"]
 credit 0
 report_top_paths $build_dir/6_final_timing_without_credit.rpt {ss ff}

@@ -1,21 +1,11 @@
 # mlsd_top, 58 GBd grade: the worst decision output and sample input paths split into their parts, setup at SS and
 # hold at FF, in sign-off's reading and without the credit of the clock path that a port register shares with the
 # budgets' reference register. Both corners are loaded, and the parasitics are read ahead of the constraints, as the
-# hand-off writes them, so the reference register is the hand-off's.
+# hand-off reads them, so the reference register is the hand-off's.
 
-set top_corners {ss ff}
-source flow/mlsd_top/setup.tcl
-source flow/lib/asap7_slvt.tcl
-
-read_db $::env(PATHS_DB)
-read_lef $kit_slvt_lef
-read_kit_slvt_liberty $top_corners
-set_top_rc
-foreach corner $top_corners {
-    read_spef -corner $corner $::env(PATHS_SPEF)
-}
-set ::clock_tree_built 1
-read_sdc constraints/mlsd_top/func_58gbd.sdc
+set grade_db $::env(PATHS_DB)
+set grade_spef $::env(PATHS_SPEF)
+source flow/mlsd_top/grade_session.tcl
 set output [open $::env(PATHS_REPORT) w]
 
 # Parts of one reported path, in ps: the launching clock up to the register's clock pin (or the reference register's

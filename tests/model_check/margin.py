@@ -14,6 +14,10 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from compare import read  # noqa: E402
+
 GROUPS = [("samples", "func"), ("decisions", "func"), ("apb", "func"), ("scan", "shift")]
 CHECKS = [("setup", "ss"), ("hold", "ss"), ("setup", "ff"), ("hold", "ff")]
 FLAT_VARIANTS = ("none", "heaviest", "everywhere", "placed")
@@ -27,20 +31,14 @@ class Unread(Exception):
 
 def read_model_check(path):
     """{(group, check): (slack without the credit, path)} of one ROLE_MODE_CORNER.txt"""
-    if not os.path.isfile(path):
-        raise Unread(f"missing file {path}")
-    found = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split(maxsplit=5)
-            if not words or words[0] == "reference":
-                continue
-            if words[0] != "slack" or len(words) < 5:
-                raise Unread(f"{path}:{number}: unread line {line.strip()[:80]}")
-            if words[3] == "none":
-                raise Unread(f"{path}:{number}: no path for {words[1]} {words[2]}")
-            found[(words[1], words[2])] = (float(words[3]), words[5].strip().strip("{}") if len(words) > 5 else "")
-    return found
+    try:
+        found = read(path)
+    except ValueError as error:
+        raise Unread(str(error))
+    for (group, check), (slack, _, where) in found.items():
+        if slack is None:
+            raise Unread(f"{path}: no path for {group} {check}")
+    return {key: (slack, where) for key, (slack, _, where) in found.items()}
 
 
 def read_flat(path):
