@@ -582,18 +582,79 @@ in ``build/mlsd_tile_58gbd`` before the top's ECO and compared with the
 standard grade's. The top's models carry the faster sample input and decision
 output arcs of the top's swaps.
 
-Around the grade's top models the decision outputs miss their 450 ps budget
-by 4.3 ps at SS (the model check of the run record "58 GBd grade"). Sign-off
-and flat timing do not show this miss, because they count the budget from a
+Release 1.3 hands off the grade's top after ECO 2, which swaps seven
+repeaters on the slowest decision output paths to their SLVT twins in place,
+with release 1.2's tile (run record "ECO 2 of the 58 GBd grade's top").
+Release 1.2's top passed sign-off, but around its models its decision outputs
+missed the 450 ps budget by 4.3 ps at SS: sign-off counts the budget from a
 reference register inside the block whose clock path shares 34.8 ps of
-pessimism with the decision registers'. The FEC's capture registers are on
-the chip's tree, so the chip cannot take that credit and must find the
-4.3 ps itself, for example by clocking the capture registers that much
-later than the block's clock pin or from the FEC's side of the budget.
+pessimism with the decision registers', and the FEC's capture registers, on
+the chip's tree, get no such credit. Around release 1.3's models the chip
+meets every port budget without a clock offset at the FEC. The model check
+reads the decision outputs at +11.9 ps of setup at SS and +47.5 ps of hold at
+FF, and every port group at or above the 6 ps margin that covers the largest
+difference seen between the models, the routed top and flat timing. Release
+1.2's top stays buildable (``make handoff-58gbd``) but should not be taken
+for a new chip.
 
-``make handoff-58gbd`` builds the grade's hand-off in
-``build/handoff_58gbd/``, with the same files and ``MANIFEST`` as the table
-under Hand-off. Against release 1.1's hand-off these files differ:
+The top models' port arcs of core_clk, as the chip reads them, at a clock
+edge of zero slew at the pin, the decisions at 4 fF, over every port of each
+group (``flow/handoff/port_arcs.py`` on the two releases' models; ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Arc
+     - Corner
+     - Release 1.2
+     - Release 1.3
+   * - decisions, clock to output, late
+     - SS
+     - 559.2 to 665.8 (dec_valid)
+     - 559.2 to 650.6 (dec_valid)
+   * - decisions, clock to output, early
+     - SS
+     - 534.8 to 637.9
+     - 534.8 to 623.1
+   * - decisions, clock to output, late
+     - FF
+     - 335.9 to 403.6
+     - 335.9 to 398.7
+   * - decisions, clock to output, early
+     - FF
+     - 323.9 to 388.8
+     - 323.9 to 384.1
+   * - samples, setup
+     - SS
+     - -227.7 to -66.0 (smp_valid)
+     - the same
+   * - samples, hold
+     - SS
+     - 218.2 to 310.7 (smp_data[260])
+     - the same
+   * - samples, setup
+     - FF
+     - -145.2 to -52.2
+     - the same
+   * - samples, hold
+     - FF
+     - 154.9 to 196.1
+     - the same
+
+Only the slowest decision outputs' arcs moved: the late arc of dec_valid at
+SS is 15.2 ps shorter. The shortest clock-to-output arcs, which set the
+chip's hold at the FEC, did not move. The arcs leave out the OCV derate, as
+under Clocks, and the reference register's arrivals there hold for release
+1.3, since ECO 2 changed no clock path.
+
+``make handoff-58gbd-eco2`` builds release 1.3's hand-off in
+``build/handoff_58gbd_eco2/``, and ``make handoff-58gbd`` release 1.2's in
+``build/handoff_58gbd/``, each with the same files and ``MANIFEST`` as the
+table under Hand-off. Release 1.3's differs from release 1.2's only in the
+top's GDS, Liberty, netlist and parasitics, where the seven swapped cells
+show; its top LEF is the same file. Against release 1.1's hand-off these
+files differ in both:
 
 .. list-table::
    :header-rows: 1

@@ -501,6 +501,63 @@ timing. The figures come from the top's ECO stage (``make grade-58gbd-top``):
 One pass swapped 270 cells and the recovery returned 206. No cell moved and
 no wire changed, and the top's clock tree is untouched.
 
+Decision outputs around the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip times the decision outputs around the top's timing models, where
+the clock path that the decision registers share with the budgets' reference
+register earns no credit. There release 1.2's top misses the 450 ps budget by
+4.3 ps at SS, while sign-off, which credits 34.8 ps of shared pessimism,
+passes it. ECO 2 closes that inside the block, and the output registers'
+place comes from the two checks that bound an output path without the
+credit. With the clock arrivals of release 1.2's routed top (the reference
+register early at 358.2 ps at SS and late at 258.7 ps at FF; dec_valid's
+register late at 442.8 ps at SS; dec_data[14]'s, the earliest, early at
+227.0 ps at FF) and a margin m, the path from a register's clock pin to its
+pin must take:
+
+- at most 827.5 - 27 - 450 + 358.2 - 442.8 - m = 265.9 - m ps at SS, so that
+  setup holds;
+- at least 258.7 + 8 - 227.0 + m = 39.7 + m ps at FF, so that hold holds.
+
+The margin is 6 ps, the next whole picosecond above the largest difference
+seen between the model check, the routed top and flat timing (run record
+"ECO 2 of the 58 GBd grade's top"). At their pins the registers' paths would
+be clock-to-output, an inverter and a short wire, about 39.6 ps at FF, which
+misses the hold bound. Where the plan puts them, at the hub's east side, the
+slowest path (dec_valid's, from a register 60 um inside the hub) took
+269.9 ps at SS, which missed the setup bound. The registers therefore stay
+where they are, and the repeaters of the slowest outputs take SLVT cells:
+ECO 2 aims at 2m, so that each reading stays at or above m, and takes
+dec_valid's path to 253.8 ps with seven swaps. The shortest path, which
+binds hold, keeps its 87.3 ps at FF. The floorplan check holds the output
+register there: every flop in the hub or its channels, east of every input
+register flop, and half of them within 10 um of the hub's east edge (the
+median is 0.8 um east of it).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Decision outputs, without the credit
+     - Release 1.2
+     - ECO 2
+   * - Setup at SS, routed top
+     - -4.0 ps
+     - +12.1 ps
+   * - Setup at SS, around the models
+     - -4.3 ps
+     - +11.9 ps
+   * - Setup at SS, flat, least with the tiles' shapes
+     - -9.0 ps
+     - +7.1 ps
+   * - Hold at FF, around the models
+     - +47.5 ps
+     - +47.5 ps
+   * - SLVT cells of the top
+     - 64
+     - 71
+
 SLVT budget
 ~~~~~~~~~~~
 

@@ -321,6 +321,26 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 0
      - n/a
      - `acs_compare_bench`_
+   * - 58 GBd top ECO 2 stage
+     - top
+     - 7 swaps in place, no route
+     - +30.2 (flow)
+     - 0
+     - +14.7 (flow)
+     - 0
+     - 0
+     - 2,662
+     - `grade_58gbd_eco2`_
+   * - 58 GBd top ECO 2 whole run
+     - top
+     - whole run, PASS
+     - +35.7 (sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,662
+     - `grade_58gbd_eco2`_
 
 The RTL was frozen at commit ``ed2d140``, after the reset selects were built
 from kit cells to close the top's reset crossing. The whole runs above are on
@@ -338,3 +358,4 @@ that RTL, and ``signoff.csv`` holds their recorded figures.
 .. _release_1_1: release_1_1.rst
 .. _grade_58gbd: grade_58gbd.rst
 .. _acs_compare_bench: acs_compare_bench.rst
+.. _grade_58gbd_eco2: grade_58gbd_eco2.rst

@@ -67,6 +67,24 @@ mlsd_top_58gbd,setup_slack_ns,0.035721
 mlsd_top_58gbd,synth_cells,8538
 mlsd_top_58gbd,timed_endpoints,22643
 mlsd_top_58gbd,wire_length_um,436290
+mlsd_top_58gbd_eco2,bench_cycles,4963
+mlsd_top_58gbd_eco2,bench_latency_cycles,13
+mlsd_top_58gbd_eco2,bench_symbols_per_cycle,48
+mlsd_top_58gbd_eco2,bench_warmup_depth,5
+mlsd_top_58gbd_eco2,cell_area_um2,2662.07
+mlsd_top_58gbd_eco2,core_area_um2,111229
+mlsd_top_58gbd_eco2,die_area_um2,112678
+mlsd_top_58gbd_eco2,excepted_endpoints,3294
+mlsd_top_58gbd_eco2,exceptions,27
+mlsd_top_58gbd_eco2,hold_slack_ns,0.014009
+mlsd_top_58gbd_eco2,latency_depth_adjusted_cycles,12
+mlsd_top_58gbd_eco2,max_delays_ns,15.8275
+mlsd_top_58gbd_eco2,period_ns,0.8275
+mlsd_top_58gbd_eco2,power_mw,192.429
+mlsd_top_58gbd_eco2,setup_slack_ns,0.035721
+mlsd_top_58gbd_eco2,synth_cells,8538
+mlsd_top_58gbd_eco2,timed_endpoints,22643
+mlsd_top_58gbd_eco2,wire_length_um,436290
 mlsd_top_eco1,bench_cycles,4855
 mlsd_top_eco1,bench_latency_cycles,13
 mlsd_top_eco1,bench_symbols_per_cycle,48
