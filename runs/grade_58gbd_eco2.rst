@@ -366,7 +366,8 @@ Not checked
 - No crosstalk analysis, as in the earlier grades. The 6 ps margin covers
   the readings compared above, not coupling.
 - Flat timing with the tiles' shapes ran in func and shift. In bypass every
-  tile clock stops, so no path inside a tile is timed, and bypass was timed
-  flat without the shapes (+30.2 ps, +14.7 ps).
+  tile clock stops, so no path inside, into or out of a tile is timed and
+  the tiles' parasitics reach no timed path; bypass was timed flat without
+  the shapes (+30.2 ps, +14.7 ps), and not with them.
 - The option of clocking the output registers early was judged from the
   split's figures and not laid out.
