@@ -341,6 +341,15 @@ logic, and the goals allow the seven resized cells and nothing else::
      - 93.3%, 90.0%; 100%, 100%
      - 93.3%, 90.0%; 100%, 100%
 
+``signoff run signoff/mlsd_top_58gbd_eco2.toml -j 8 --release`` then
+passed on the same database with the record compared, in 58 minutes beside
+the first levels of ``make signoff`` on a clean clone::
+
+    PASS  drc          3 of 3 items passed, 3441 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mlsd_top_58gbd_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
 Sign-off's worst setup is a register bank counter path and its port budgets
 count with the credit, so its figures did not move. ``make
 grade-58gbd-eco2-checks-cases`` ran every bad case of the checks above on the

@@ -331,9 +331,9 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 0
      - 2,662
      - `grade_58gbd_eco2`_
-   * - 58 GBd top ECO 2 whole run
+   * - 58 GBd top ECO 2 whole run and release run
      - top
-     - whole run, PASS
+     - whole run, PASS (twice)
      - +35.7 (sign-off)
      - 0
      - +14.0
