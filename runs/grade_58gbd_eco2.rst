@@ -24,26 +24,35 @@ input paths of release 1.2's routed top with both corners loaded and the
 parasitics read ahead of the constraints, as the hand-off writes them, so
 that the budgets' reference register is the hand-off's
 (``u_assembler.slicer_delay[944]``, early 358.2 ps and late 414.9 ps at SS).
-It splits each path into the launching clock's insertion, clock-to-output,
-the cells and wires of the data path, and the capture side
+It splits each path, setup and hold at SS and FF, into the launching clock's
+insertion, clock-to-output, the cells and wires of the data path, and the
+capture side
 (``build/mlsd_top_58gbd_eco2/paths/before.txt``; ps)::
 
     group     check corner credit  clock ck_to_q  cells (count) wires in_delay capture uncert credit out_delay library  slack
-    decisions setup ss     with    442.8    80.8  172.3    (8)  16.6      0.0   358.2  -27.0   34.8    -450.0     0.0   30.8
-    decisions setup ss     none    442.8    80.8  172.3    (8)  16.6      0.0   358.2  -27.0    0.0    -450.0     0.0   -4.0
-    decisions hold  ff     with    227.0    30.5   49.8    (4)   7.0      0.0   258.7    8.0  -26.7       0.0     0.0   74.4
-    decisions hold  ff     none    227.0    30.5   49.8    (4)   7.0      0.0   258.7    8.0    0.0       0.0     0.0   47.7
-    samples   setup ss     with    414.9     0.0  277.6   (11)  19.4    361.0   383.1  -27.0    0.0       0.0   -13.0   97.8
-    samples   setup ss     none    414.9     0.0  277.6   (11)  19.4    361.0   383.1  -27.0    0.0       0.0   -13.0   97.8
-    samples   hold  ff     with    225.2     0.0   51.9    (4)   7.3      1.9   250.5    8.0    0.0       0.0     6.6   21.3
-    samples   hold  ff     none    225.2     0.0   51.9    (4)   7.3      1.9   250.5    8.0    0.0       0.0     6.6   21.3
+    decisions setup ss     with   442.8    80.8  172.3    (8)  16.6      0.0   358.2  -27.0   34.8    -450.0     0.0   30.8
+    decisions setup ss     none   442.8    80.8  172.3    (8)  16.6      0.0   358.2  -27.0    0.0    -450.0     0.0   -4.0
+    decisions hold  ff     with   227.0    30.5   49.8    (4)   7.0      0.0   258.7    8.0  -26.7       0.0     0.0   74.4
+    decisions hold  ff     none   227.0    30.5   49.8    (4)   7.0      0.0   258.7    8.0    0.0       0.0     0.0   47.7
+    decisions setup ff     with   279.8    42.7   91.5    (8)  16.8      0.0   225.2  -27.0   20.5    -450.0     0.0  165.5
+    decisions setup ff     none   279.8    42.7   91.5    (8)  16.8      0.0   225.2  -27.0    0.0    -450.0     0.0  144.9
+    decisions hold  ss     with   359.4    58.8   94.2    (4)   7.4      0.0   414.9    8.0  -45.3       0.0     0.0  142.0
+    decisions hold  ss     none   359.4    58.8   94.2    (4)   7.4      0.0   414.9    8.0    0.0       0.0     0.0   96.8
+    samples   setup ss     with   414.9     0.0  277.6   (11)  19.4    361.0   383.1  -27.0    0.0       0.0   -13.0   97.8
+    samples   setup ss     none   414.9     0.0  277.6   (11)  19.4    361.0   383.1  -27.0    0.0       0.0   -13.0   97.8
+    samples   hold  ff     with   225.2     0.0   51.9    (4)   7.3      1.9   250.5    8.0    0.0       0.0     6.6   21.3
+    samples   hold  ff     none   225.2     0.0   51.9    (4)   7.3      1.9   250.5    8.0    0.0       0.0     6.6   21.3
+    samples   setup ff     with   258.7     0.0  128.6    (9)  20.8    360.6   217.9  -27.0    0.0       0.0   -11.9  238.0
+    samples   setup ff     none   258.7     0.0  128.6    (9)  20.8    360.6   217.9  -27.0    0.0       0.0   -11.9  238.0
+    samples   hold  ss     with   358.2     0.0   85.7    (3)  14.1     11.4   410.1    8.0    0.0       0.0     6.9   44.6
+    samples   hold  ss     none   358.2     0.0   85.7    (3)  14.1     11.4   410.1    8.0    0.0       0.0     6.9   44.6
 
 For a decision, "clock" is the insertion to the output register and
 "capture" the reference register's early arrival. For a sample it is the
 other way round: "clock" is the reference register's late arrival, from which
 the 360 ps input delay counts, and "capture" the input register's early
-arrival. "in_delay" holds the input delay and the driving cell's 1.0 ps at
-the pin.
+arrival. "in_delay" holds the input delay (360 ps for setup, 0 for hold)
+and the driving cell's delay at the pin.
 
 The worst decision output at release 1.2 is ``dec_valid``, not the
 ``dec_data[54]`` of the ECO 1 top before the grade's swaps (arrival 719.8 ps
@@ -224,12 +233,18 @@ After
 
 ``make grade-58gbd-eco2-paths`` on the ECO's top (``after.txt``)::
 
-    group     check corner credit  clock ck_to_q  cells (count) wires ... slack
-    decisions setup ss     with    442.8    80.8  156.3    (8)  16.6 ...  46.9
-    decisions setup ss     none    442.8    80.8  156.3    (8)  16.6 ...  12.1
-    decisions hold  ff     none    227.0    30.5   49.8    (4)   7.0 ...  47.7
+    group     check corner credit  clock ck_to_q  cells (count) wires in_delay capture uncert credit out_delay library  slack
+    decisions setup ss     with   442.8    80.8  156.3    (8)  16.6      0.0   358.2  -27.0   34.8    -450.0     0.0   46.9
+    decisions setup ss     none   442.8    80.8  156.3    (8)  16.6      0.0   358.2  -27.0    0.0    -450.0     0.0   12.1
+    decisions hold  ff     with   227.0    30.5   49.8    (4)   7.0      0.0   258.7    8.0  -26.7       0.0     0.0   74.4
+    decisions hold  ff     none   227.0    30.5   49.8    (4)   7.0      0.0   258.7    8.0    0.0       0.0     0.0   47.7
+    decisions setup ff     with   279.8    42.7   86.2    (8)  16.8      0.0   225.2  -27.0   20.5    -450.0     0.0  170.7
+    decisions setup ff     none   279.8    42.7   86.2    (8)  16.8      0.0   225.2  -27.0    0.0    -450.0     0.0  150.2
+    decisions hold  ss     with   359.4    58.8   94.2    (4)   7.4      0.0   414.9    8.0  -45.3       0.0     0.0  142.0
+    decisions hold  ss     none   359.4    58.8   94.2    (4)   7.4      0.0   414.9    8.0    0.0       0.0     0.0   96.8
 
-The samples' rows did not move.
+The samples' rows did not move, nor did the decisions' hold rows: the swapped
+cells are on the slowest paths, not the shortest.
 
 ``make grade-58gbd-eco2-checks`` then ran every project check on the new
 top:

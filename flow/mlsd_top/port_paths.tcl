@@ -1,5 +1,5 @@
-# mlsd_top, 58 GBd grade: the worst decision output and sample input paths split into their parts, setup at SS and
-# hold at FF, in sign-off's reading and without the credit of the clock path that a port register shares with the
+# mlsd_top, 58 GBd grade: the worst decision output and sample input paths split into their parts, setup and hold at
+# SS and FF, in sign-off's reading and without the credit of the clock path that a port register shares with the
 # budgets' reference register. Both corners are loaded, and the parasitics are read ahead of the constraints, as the
 # hand-off reads them, so the reference register is the hand-off's.
 
@@ -87,7 +87,7 @@ puts $output [format "%-9s %-5s %-6s %-6s %8s %8s %8s %9s %8s %8s %8s %8s %8s %8
     credit clock ck_to_q cells "(count)" wires in_delay capture uncert credit out_delay library slack path]
 set reports ""
 foreach {group selection} $groups {
-    foreach {side check scene} {max setup ss min hold ff} {
+    foreach {side check scene} {max setup ss min hold ff max setup ff min hold ss} {
         foreach credit {1 0} {
             set ::sta_crpr_enabled $credit
             with_output_to_variable text {report_checks -path_delay $side -scenes $scene {*}$selection \
