@@ -21,7 +21,7 @@ Cause
 
 ``make grade-58gbd-eco2-paths`` times the worst decision output and sample
 input paths of release 1.2's routed top with both corners loaded and the
-parasitics read ahead of the constraints, as the hand-off writes them, so
+parasitics read ahead of the constraints, as the hand-off reads them, so
 that the budgets' reference register is the hand-off's
 (``u_assembler.slicer_delay[944]``, early 358.2 ps and late 414.9 ps at SS).
 It splits each path, setup and hold at SS and FF, into the launching clock's
@@ -60,9 +60,9 @@ there, 712.7 ps here). Its register stands at x = 142.3 um, 60 um inside the
 hub's east edge and the farthest west of the 97. From its clock pin the
 path is 269.9 ps at SS: clock-to-output 80.8 ps, an inverter (12.1 ps), five
 repeaters from x = 143 to 210 um, the last in the channel east of the hub
-(113.8 ps), one across tile
-5's slot from x = 210 to 307 um (rebuffer7773, 24.6 ps cell and 7.1 ps wire
-ahead of it) and one at the pin (21.8 ps), with 16.6 ps of wire in all. The
+(113.8 ps), one across tile 5's slot from x = 210 to 307 um (rebuffer7773,
+24.6 ps of cell and 7.1 ps of wire ahead of it) and one at the pin
+(21.8 ps), with 16.6 ps of wire in all. The
 clock reaches the register at 442.8 ps late, 84.6 ps after the reference's
 early arrival: 56.7 ps of that is the spread between the reference's own
 early and late arrivals under the derates, and 27.9 ps is the decision
@@ -96,16 +96,16 @@ The three options seen:
   about 1 ps, 39.6 ps, which is 0.1 ps short of the hold bound before any
   margin. The registers would have to be clocked later to hold, by at least
   the margin, which costs setup the same and takes them towards the edge of
-  sign-off's 41.4 ps window for port registers (they stand 18.7 ps before to
-  31.1 ps after their mean in flat timing, inputs and outputs together). It also moves 97 flops, their
-  scan wires and a new clock branch 100 um across tile 5, on a signed-off
-  database. Rejected on the hold bound.
+  sign-off's 41.4 ps window for port registers (in flat timing they stand
+  18.7 ps before to 31.1 ps after their mean, inputs and outputs together).
+  It also moves 97 flops, their scan wires and a new clock branch 100 um
+  across tile 5, on a signed-off database. Rejected on the hold bound.
 - **Output registers clocked early.** Skipping the last level of the tree
   for them (a leaf buffer takes 25 to 30 ps at SS and about 14 ps at FF in
   the split's clock paths) would gain that much setup at SS and lose about
-  14 ps of the 47.7 ps of hold at FF. It would change the clock tree, which the frozen table
-  keeps, and add leaf buffers and clock wires. Not needed once the third
-  option met the target with seven cells.
+  14 ps of the 47.7 ps of hold at FF. It would change the clock tree, which
+  the frozen table keeps, and add leaf buffers and clock wires. Not needed
+  once the third option met the target with seven cells.
 - **SLVT repeaters.** The repeaters of the slowest decision outputs take
   their SLVT twins, which have the same footprint and pins. Nothing moves, no
   wire changes, the registers and the clock tree keep their masters, so every
@@ -143,8 +143,8 @@ run again with the port lines; ps)::
 Flat timing runs the functional mode, setup at SS and hold at FF, so the
 other rows (and scan, which the model check times in shift) compare the
 model with the routed top alone, within 0.5 ps. The flat readings differ
-because the budgets' reference register there is a tile's, nearest the mean
-of all 31,395 registers. The margin is the next whole picosecond above the
+because the budgets' reference register there lies in a tile, nearest the
+mean of all 31,395 registers (run record "58 GBd grade"). The margin is the next whole picosecond above the
 largest difference, **6 ps**: every port group around the models must be
 at or above 6 ps at SS and FF, setup and hold.
 
@@ -176,10 +176,11 @@ swapped first, unless the decisions then fall below the target
     ff: setup 170.7 ps (total 0.0), hold 14.7 ps (total 0.0)
 
 The seven swaps are buffers: four on dec_valid's path (load_slew9973,
-rebuffer12438, rebuffer7773, rebuffer7774), two on another decision path, in the
-channel north of tile 5 (rebuffer12583, rebuffer12584), and one beside the
-pins (rebuffer7465). The stage takes 13 s. On dec_valid's path they take 16.1 ps
-off, all of it cell delay (172.3 to 156.3 ps), and the output arrives at
+rebuffer12438, rebuffer7773, rebuffer7774), two on another decision path,
+in the channel north of tile 5 (rebuffer12583, rebuffer12584), and one
+beside the pins (rebuffer7465). The stage takes 13 s. On dec_valid's path
+they take 16.1 ps off, all of it cell delay (172.3 to 156.3 ps), and the
+output arrives at
 696.6 ps instead of 712.7 ps. The picture shows the east of the top with the
 routing hidden, the decision output registers in yellow and the swapped
 cells in green (``make grade-58gbd-eco2-top``):
