@@ -376,6 +376,32 @@ the flat runs fails without a verdict. The floorplan check's new case, the
 output register's dec_valid flop moved 120 um west, fails on it
 (``make check-floorplan-top-cases``).
 
+Whole runs with the release bars on clean clones
+------------------------------------------------
+
+``make signoff-58gbd signoff-58gbd-eco2 SIGNOFF_RUN="signoff run --release"
+SIGNOFF_JOBS=6`` ran on a clean clone of ``8855c60`` with an empty HOME, in
+173 minutes beside another whole run. It built every level from the
+sources, to the checksums in the README, and passed:
+
+- ``mlsd_tile_58gbd``: SIGNOFF PASS, 29 checks;
+- ``mlsd_top_58gbd``: SIGNOFF PASS, 31 checks, and ``make
+  grade-58gbd-checks`` (flat timing, scan shift, four-state, floorplan,
+  slices, Vt, the tile's flow gate and proof, the hand-off's model check,
+  the tile under the top's wires);
+- ``mlsd_top_58gbd_eco2``: SIGNOFF PASS, 31 checks, and ``make
+  grade-58gbd-eco2-checks``, the margin among them (16 rows at or above
+  6 ps, the decisions at +11.9 ps around the models); the hand-off's
+  MANIFEST names release 1.3 and commit ``8855c60``.
+
+Beside it, ``make signoff`` with the same bars ran on a clean clone of
+``b854e2b``, whose flow and checks are those of ``8855c60``. Its standard
+half passed (``mlsd_tile`` 28 checks, ``mlsd_top`` 30, ``mlsd_top_eco1`` 31,
+and the standard checks and ECO 1's), and so did the grade's tile (29) and
+the grade's top (31). The grade's checks and ECO 2 had not finished when
+this record was written, so ``make signoff`` has not yet passed as one
+command over all six levels.
+
 Releases 1.0 to 1.2 rebuild
 ---------------------------
 

@@ -341,6 +341,16 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 0
      - 2,662
      - `grade_58gbd_eco2`_
+   * - ``make signoff-58gbd signoff-58gbd-eco2`` on a clean clone, release bars
+     - tile, tops
+     - whole runs, PASS at three levels, and the checks
+     - +35.7 (top, sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - n/a
+     - `grade_58gbd_eco2`_
 
 The RTL was frozen at commit ``ed2d140``, after the reset selects were built
 from kit cells to close the top's reset crossing. The whole runs above are on
