@@ -397,10 +397,12 @@ sources, to the checksums in the README, and passed:
 Beside it, ``make signoff`` with the same bars ran on a clean clone of
 ``b854e2b``, whose flow and checks are those of ``8855c60``. Its standard
 half passed (``mlsd_tile`` 28 checks, ``mlsd_top`` 30, ``mlsd_top_eco1`` 31,
-and the standard checks and ECO 1's), and so did the grade's tile (29) and
-the grade's top (31). The grade's checks and ECO 2 had not finished when
-this record was written, so ``make signoff`` has not yet passed as one
-command over all six levels.
+and the standard checks and ECO 1's), then the grade's tile (29), the
+grade's top (31) and ECO 2's top (31) with all their checks, the margin
+among them. It took 337 minutes, partly beside the run above, and rebuilt
+all six levels' DEF and GDS to the README's checksums. So ``make signoff``
+has passed as one command over all six levels, on a clean clone of
+``b854e2b``.
 
 Releases 1.0 to 1.2 rebuild
 ---------------------------

@@ -341,6 +341,16 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - 0
      - 2,662
      - `grade_58gbd_eco2`_
+   * - ``make signoff`` on a clean clone, release bars
+     - all
+     - whole runs, PASS at all six levels, and the checks
+     - +62.1 (tile, sign-off)
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - n/a
+     - `grade_58gbd_eco2`_
    * - ``make signoff-58gbd signoff-58gbd-eco2`` on a clean clone, release bars
      - tile, tops
      - whole runs, PASS at three levels, and the checks
