@@ -33,7 +33,7 @@ Findings of the first review
      - serious above D = 4
      - Every window is cut from one extended sequence: D lanes of block
        t-1, block t, D lanes of block t+1.
-     - ``make depth-check``: RTL against the model at D = 2, 4 and 6
+     - ``make depth-check``: RTL against the model at D = 2, 5 and 6
    * - R3
      - A level change in mid-traffic lands part-way through the steps of
        five blocks, so a model with one level set per block disagrees.

@@ -328,9 +328,11 @@ a reset's release and its clock. Each must stay low for at least four cycles
 of its own clock with that clock running (Arve-MLSD interface, section
 Resets). At power-up each reset must therefore stay low until its own clock
 has run that long. Either reset may come alone, or both together in any order.
-Inside, the constraints bound each reset's path from its pin to one cycle of
-its own clock, so that every register of the domain sees the release in the
-same cycle.
+Inside, each reset pin reaches only its synchronizer in functional use and
+bypass, and the release from the synchronizer is timed as an ordinary path of
+the domain's clock, so every register of the domain sees it in the same cycle.
+The pin's one-cycle bound covers the assertion, and in test mode every
+register.
 
 After a core reset the core takes no samples until the APB side has
 transferred the levels to it again, so pclk must be running and presetn

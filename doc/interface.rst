@@ -327,9 +327,10 @@ There is no gap in dec_valid at either switch, and each output block comes
 wholly from one source. Setting BYPASS again while the tiles refill would stop
 them and keep the slicer, although APB writes are too far apart to do so. A block is counted for low margin only when the output
 register took its MLSD decisions, so frozen flags in bypass and the refill
-blocks are never counted. Levels written in bypass reach the tile level
-registers on the first tile edge after the clocks restart, so the first MLSD
-block after bypass uses them.
+blocks are never counted. Levels that the core has loaded during bypass
+(LEVEL_BUSY low) reach the tile level registers on the first tile edge after
+the clocks restart, so the first MLSD block after bypass uses them. Levels
+still in transfer when bypass ends arrive as a level change in mid-traffic.
 
 Registers
 ---------
@@ -427,8 +428,10 @@ core is not ready, and low otherwise, so writes to other registers never raise
 it. A SNAPSHOT write counts as made while SNAP_BUSY is high when SNAP_BUSY is
 high at the pclk edge that completes the write. CORE_READY is high once the core has loaded its levels
 after its last reset. BYPASS_ACTIVE is high while the assembler takes the
-slicer decisions. The last two are synchronized from the core and lag it by
-up to three pclk cycles.
+slicer decisions. The last two, and LEVEL_BUSY's rise in a core reset, are
+synchronized from the core and lag it by up to three pclk cycles. CORE_READY
+and BYPASS_ACTIVE are undefined until the core has had a reset with core_clk
+running.
 
 Level transfer
 ~~~~~~~~~~~~~~
@@ -470,16 +473,20 @@ by the synchronized reset.
      - Effect
    * - core_rst_n
      - 4 core_clk cycles, with core_clk running
-     - dec_valid falls at the first core edge. The valid pipeline, the
-       bypass control, the counters, the level acknowledge, CORE_READY and
-       the core-side levels (to the levels of the register reset values) are
-       cleared, so the tile clocks run during the reset even in bypass. The
-       bypass control then follows the synchronized BYPASS at once, with no
-       refill pending. Samples are not accepted until CORE_READY.
+     - dec_valid falls at the first core edge. The valid pipeline, the tile
+       clock enables and refill count of the bypass control, the counters,
+       the level acknowledge, CORE_READY and the core-side levels (to the
+       levels of the register reset values) are cleared, so the tile clocks
+       run during the reset even in bypass. The source select, and with it
+       BYPASS_ACTIVE, follows the synchronized BYPASS through the reset, and
+       after it the bypass control follows BYPASS at once, with no refill
+       pending. Samples are not accepted until CORE_READY.
    * - presetn
      - 4 pclk cycles, with pclk running
      - Every APB register returns to its reset value, COUNT is cleared, and
-       a level transfer of the reset values is raised as the reset ends.
+       a level transfer of the reset values is raised as the reset ends. A
+       snapshot in progress is dropped, and counts that it had already taken
+       from the counters are lost.
    * - both
      - both of the above
      - As each alone. The detector starts on the reset levels.
@@ -488,25 +495,29 @@ After core_rst_n rises, the core leaves reset at its second core edge. Its
 ready flag (CORE_READY) is cleared by the reset and set when it next loads.
 While the flag is low, the APB side raises a transfer of the programmed values
 whenever it is idle, even if none was written, so the transfer may start while
-the core is still in reset. Until that transfer has loaded the core, smp_valid is ignored and
-blocks are discarded (dec_valid stays low for them), so every decision after a
-core reset uses the programmed levels. The first block accepted is the one
+the core is still in reset. Until that transfer has loaded the core, blocks
+are taken as with smp_valid low (48 zero samples, also as neighbours) and
+discarded (dec_valid stays low for them), so no decision after a core reset
+uses the reset levels in place of programmed ones. A transfer in progress when
+the reset ends carries the values taken at its start, and values written since
+follow with the next transfer, as a level change in mid-traffic. The first block accepted is the one
 presented at the first core edge after the core has loaded. When the levels
 are already waiting as the reset ends, that is the fourth core edge after
 core_rst_n rises. A core reset
 during a level transfer makes the core load again when it leaves reset.
 
-A level request raised before presetn took effect is never loaded, because
-the request is gated by the APB side's synchronized reset, which asserts without
-a clock.
+While presetn is low the level request is held off at the core, so a request
+left from power-up is never loaded. A request that the core has already sampled
+when presetn falls still loads, at the latest at the second core edge after
+presetn falls.
 
 A core reset does not disturb a snapshot transfer, which completes with the
 counts taken at the request. A snapshot requested during a core reset returns
 zeros.
 
 While presetn is low and for two pclk edges after it rises, PREADY is held
-low, so an access begun then waits and completes with one wait state after the
-reset ends. An APB reset alone leaves the core running on its levels until the
+low, so an access begun then waits and completes at the fourth pclk edge after
+presetn rises. An APB reset alone leaves the core running on its levels until the
 transfer of the reset values loads them, which is a level change in
 mid-traffic as above. It also clears BYPASS, which leaves bypass as described.
 
