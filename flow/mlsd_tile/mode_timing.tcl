@@ -7,10 +7,12 @@ source flow/lib/asap7_slvt.tcl
 read_db $::env(TIMING_DB)
 read_kit_slvt_liberty $tile_corners
 set_kit_rc
+# The parasitics come ahead of the constraints, which fix the port budgets' reference register from the clock
+# arrivals as they are read.
+read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $::env(TIMING_MODE)
 read_sdc $::env(TIMING_SDC)
-read_spef $::env(TIMING_SPEF)
 
 puts [format "%s %s: setup %.1f ps (total %.1f, %d endpoints), hold %.1f ps (total %.1f, %d endpoints)" \
     $::env(TIMING_MODE) $tile_corners [sta::worst_slack -max] [sta::total_negative_slack -max] \

@@ -8,9 +8,11 @@ source flow/lib/asap7_slvt.tcl
 read_db $::env(TIMING_DB)
 read_kit_slvt_liberty $top_corners
 set_top_rc
+# The parasitics come ahead of the constraints, which fix the port budgets' reference register from the clock
+# arrivals as they are read.
+read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-read_spef $::env(TIMING_SPEF)
 
 set mode $::env(TIMING_MODE)
 puts [format "%s %s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $mode $top_corners \
