@@ -74,19 +74,19 @@ from = ["core_rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan_mode takes the resets from their pins to the registers, and the tester holds them still while it shifts"
 
-# The APB side's synchronized reset clears the level request on its way into the core's synchronizer.
+# The APB side's synchronized reset gates the level request on its way into the core's synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["u_apb_reset_sync.second_stage"]
 modes = ["func", "bypass"]
-reason = "the synchronized APB reset gates the level request into the core's request synchronizer, so a request raised before presetn took effect is never loaded; it reaches that synchronizer's first stage alone"
+reason = "the synchronized APB reset gates the level request into the core's request synchronizer, which keeps a request left from power-up away from the core while pclk has not run; in the core's domain it reaches that synchronizer's first stage alone"
 
 # register bank
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regbank.level_request*"]
 gated_by = ["u_apb_reset_sync.second_stage*"]
-reason = "level request into the core; the APB side's synchronized reset clears it on its way without a clock, so a request raised before presetn took effect is never loaded"
+reason = "level request into the core; the APB side's synchronized reset gates it on its way without a clock, which keeps a request left from power-up away from the core while pclk has not run"
 
 [[crossing]]
 scheme = "synchroniser"

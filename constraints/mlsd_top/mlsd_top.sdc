@@ -101,9 +101,10 @@ set_output_delay {*}$apb_outside -max [expr {0.1 * $apb_period}] [get_ports {sca
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[78]}]
 
 # resets
-# core_rst_n and presetn are asynchronous. In func and bypass they reach only the clear pins of their reset
-# synchronizers, in shift (scan_mode high) every register of their domain too. Each is bounded by one cycle of its
-# own clock, so that every register sees a release within the same cycle.
+# core_rst_n and presetn are asynchronous. In func and bypass each reaches only the clear pins of its reset
+# synchronizer, and the release is timed from the synchronizer's second stage as an ordinary path of the domain's
+# clock. The one-cycle bound on each pin covers the assertion, and in shift (scan_mode high) every register of the
+# domain, which takes its reset from the pin.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # core_rst_n has no hold relation to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
