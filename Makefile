@@ -169,6 +169,9 @@ include grade_58gbd.mk
 # ECO 2 of the 58 GBd grade's top: swaps on the decision output paths for the chip's reading of its models
 include grade_58gbd_eco2.mk
 
+# ECO 3 of both grades' tops, release 1.4
+include eco3.mk
+
 # hand-off views of both levels, and the check of the top's timing models against its layout
 include handoff.mk
 
@@ -182,6 +185,7 @@ include tests/flow/tile_under_top.mk
 include tests/flow/eco_checks.mk
 include tests/flow/grade_checks.mk
 include tests/flow/grade_eco2_checks.mk
+include tests/flow/eco3_checks.mk
 
 # model
 .PHONY: model-check

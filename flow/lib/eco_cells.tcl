@@ -185,6 +185,9 @@ proc free_site {master anchor} {
         set start [$box xMin]
         foreach span [concat [row_blocked $row] [list [list [$box xMax] [$box xMax]]]] {
             lassign $span low high
+            # The cells of every row at this height are listed, and a row that a block cuts short ends before the
+            # next of them.
+            set low [expr {min($low, [$box xMax])}]
             # the free span from start to low, entered on the row's sites
             set x [expr {max($start, min($low - $width, $anchor_x - $width / 2))}]
             set x [expr {[$box xMin] + (($x - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]

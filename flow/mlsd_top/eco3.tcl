@@ -1,0 +1,133 @@
+# mlsd_top ECO 3 on a routed top: PRDATA, PREADY and PSLVERR are held low while the APB reset is asserted. Each
+# output's last buffer now drives an AND gate with the APB reset select, placed in free sites beside it, and one new
+# buffer carries the reset to the gates. Only the touched nets are routed again.
+
+set top_corners {ss ff}
+source flow/mlsd_top/setup.tcl
+source flow/lib/asap7_slvt.tcl
+source flow/lib/eco_cells.tcl
+set sdc_file $::env(ECO_SDC)
+
+read_db $::env(ECO_START)
+if {$::env(ECO_SLVT)} {
+    read_lef $kit_slvt_lef
+    read_kit_slvt_liberty $top_corners
+}
+set_top_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The start's parasitics come ahead of the constraints, which fix the port budgets' reference register from the
+# clock arrivals as they are read.
+foreach corner $top_corners {
+    read_spef -corner $corner $::env(ECO_START_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+foreach corner $top_corners {
+    puts [format "%s start: setup %.1f ps, hold %.1f ps" $corner \
+        [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+}
+
+set block [ord::get_db_block]
+set eco_cells {}
+list_row_cells
+set removed_fill {}
+
+# outputs and their drivers
+# Each output's net must hold only its driver and the port, so that the gate takes nothing but the port's load.
+set outputs {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    lappend outputs "prdata\[$bit\]"
+}
+lappend outputs pready pslverr
+set drivers {}
+set sum_x 0
+set sum_y 0
+foreach port $outputs {
+    set net [[$block findBTerm $port] getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+        error "port $port: its net [$net getName] has [llength $iterms] cell pins, expected only its driver"
+    }
+    set driver [lindex $iterms 0]
+    dict set drivers $port $driver
+    lassign [[$driver getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set middle [list [expr {$sum_x / [llength $outputs]}] [expr {$sum_y / [llength $outputs]}]]
+
+# APB reset select
+# The select's output is the reset that every APB register takes, from the synchronizer in functional use and from
+# presetn in test mode, so the gates follow the registers' reset in both.
+set reset_select [$block findInst u_apb_reset_mux.u_select]
+if {$reset_select eq "NULL"} {
+    error "no instance u_apb_reset_mux.u_select"
+}
+set reset_source [nearest_net [net_copies [[$reset_select findITerm Y] getNet]] $middle]
+puts "APB reset taken from [$reset_source getName] for the outputs around [expr {[lindex $middle 0] / 1000.0}] \
+[expr {[lindex $middle 1] / 1000.0}]"
+
+set before [net_pins]
+global_route -start_incremental
+
+# reset buffer beside the outputs
+set reset_buffer [place_eco_cell eco3_apb_reset_buffer BUFx4f_ASAP7_75t_L $middle]
+set reset_held [new_net eco3_apb_reset_n]
+connect $reset_buffer A $reset_source
+connect $reset_buffer Y $reset_held
+
+# one gate an output
+foreach port $outputs {
+    set driver [dict get $drivers $port]
+    set port_net [$driver getNet]
+    set name [string map {[ _ ] {}} $port]
+    set gate [place_eco_cell eco3_${name}_hold AND2x2_ASAP7_75t_L [[$driver getInst] getLocation]]
+    set data [new_net eco3_${name}_data]
+    $driver disconnect
+    $driver connect $data
+    connect $gate A $data
+    connect $gate B $reset_held
+    connect $gate Y $port_net
+}
+
+global_connect
+check_placement -verbose
+puts "eco: [unroute_changed_nets $before] nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/6_final_drc.rpt
+check_route_violations $build_dir/6_final_drc.rpt
+
+# fill where a cut filler left a gap
+filler_placement -prefix ECO3_FILLER_ $kit_fillers
+global_connect
+check_placement -verbose
+set refilled 0
+foreach inst [$block getInsts] {
+    if {[string match ECO3_FILLER_* [$inst getName]]} {
+        incr refilled
+    }
+}
+puts "fill: [llength $removed_fill] cells removed under the new cells, $refilled added in the gaps"
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $kit_fillers $build_dir/6_final.v
+
+# timing on extracted wires, the constraints read again on them
+extract_wires $build_dir/6_final.spef $top_corners
+read_sdc $sdc_file
+write_sdc $build_dir/6_final.sdc
+unset_case_analysis [get_ports scan_en]
+foreach corner $top_corners {
+    puts [format "%s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
+        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout
+set report $build_dir/6_final_timing.rpt
+report_checks -path_delay max -scenes ss -through [get_pins eco3_*/Y] -group_path_count 4 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -scenes ff -through [get_pins eco3_*/Y] -group_path_count 4 -fields {slew cap fanout} -digits 1 >> $report
+report_top_paths $build_dir/6_final_paths.rpt $top_corners
+report_top_cells

@@ -1,0 +1,117 @@
+# Project checks on the ECO 3 tops of both grades, their hand-offs, and the bad inputs that must fail them. Included
+# after eco3.mk and the other checks.
+
+# The standard grade's rules run in a make of their own, pointed at the ECO's top, the patched RTL and a verify folder
+# named after the ECO's folder, as for ECO 1 and ECO 2.
+E3_VERIFY = $(BUILD)/verify/$(notdir $(ECO3))
+E3_CHECK = CHECK_TOP=$(ECO3) CHECK_TOP_RTL='$(ECO3_TOP_RTL)' CHECK_TILE_RTL='$(ECO1_TILE_RTL)' VERIFY=$(E3_VERIFY) \
+	TOP_DEF=$(ECO3)/6_final.def GATE_DRC_top=$(ECO3)/6_final_drc.rpt XCHECK_SOURCE_DIR=$(ECO3)/src/ \
+	XCHECK_DIR=$(E3_VERIFY)/xcheck FLOW_CASES_DIR=$(E3_VERIFY)/floorplan_cases
+
+G58E3_VERIFY = $(BUILD)/verify/$(notdir $(G58E3_TOP))
+G58E3_CHECK = CHECK_TOP=$(G58E3_TOP) CHECK_TILE=$(G58_TILE) CHECK_GRADE=_58gbd CHECK_TOP_RTL='$(ECO3_TOP_RTL)' \
+	CHECK_TILE_RTL='$(ECO1_TILE_RTL)' VERIFY=$(G58E3_VERIFY) TOP_DEF=$(G58E3_TOP)/6_final.def TILE_DEF=$(G58_TILE)/6_final.def \
+	CHECK_TILE_LEF=$(G58_TILE_LEF) GATE_SDC_top=constraints/mlsd_top/func_58gbd.sdc \
+	GATE_BLOCK_top='GATE_BLOCK_LEF=$(G58_TILE_LEF) GATE_BLOCK_LIB=$(G58_TILE_LIB_SS)' GATE_DRC_top=$(G58E3_TOP)/6_final_drc.rpt \
+	XCHECK_SOURCE_DIR=$(ECO3)/src/ XCHECK_DIR=$(G58E3_VERIFY)/xcheck FLOW_CASES_DIR=$(G58E3_VERIFY)/floorplan_cases
+
+# release 1.4: the hand-off of each grade's ECO 3 top with that grade's tile
+HANDOFF_1_4_DIR := $(BUILD)/handoff_1_4
+HANDOFF_1_4 = HANDOFF=$(HANDOFF_1_4_DIR) HANDOFF_WORK=$(HANDOFF_1_4_DIR)_work HANDOFF_TOP=$(ECO3) \
+	HANDOFF_RELEASE='release 1.4: mlsd_top ECO 3 on release 1.1'
+HANDOFF_58GBD_1_4_DIR := $(BUILD)/handoff_58gbd_1_4
+HANDOFF_58GBD_1_4 = HANDOFF=$(HANDOFF_58GBD_1_4_DIR) HANDOFF_WORK=$(HANDOFF_58GBD_1_4_DIR)_work HANDOFF_TOP=$(G58E3_TOP) \
+	HANDOFF_TILE=$(G58_TILE) HANDOFF_SLICES_BUILD=$(HANDOFF_58GBD_1_4_DIR)_work/tile HANDOFF_GRADE=_58gbd \
+	HANDOFF_TILE_ENV='$(G58_TILE_ENV)' \
+	HANDOFF_RELEASE="release 1.4, 58 GBd grade at 827.5 ps: release 1.2's tile, and its top after ECO 3 on release 1.3"
+E3_HANDOFF = $(HANDOFF_1_4) MODEL_CHECK_DIR=$(E3_VERIFY)/model_check
+G58E3_HANDOFF = $(HANDOFF_58GBD_1_4) MODEL_CHECK_DIR=$(G58E3_VERIFY)/model_check
+
+.PHONY: handoff-1.4 handoff-58gbd-1.4 eco3-ci eco3-checks eco3-checks-cases top-eco3-checks top-eco3-checks-cases \
+	grade-58gbd-eco3-checks grade-58gbd-eco3-checks-cases eco3-equiv-release-cases top-eco3-tile-under-top \
+	top-eco3-tile-under-top-cases grade-58gbd-eco3-tile-under-top grade-58gbd-eco3-tile-under-top-func \
+	grade-58gbd-eco3-tile-under-top-shift grade-58gbd-eco3-tile-under-top-cases grade-58gbd-eco3-margin
+
+handoff-1.4:
+	@$(MAKE) -j 1 handoff-release $(HANDOFF_1_4)
+
+handoff-58gbd-1.4:
+	@$(MAKE) -j 1 handoff-release $(HANDOFF_58GBD_1_4)
+
+# CI runs each top's flow gate and proof, and make signoff all of them.
+eco3-ci: grade-58gbd-constraints
+	$(MAKE) -j 1 $(E3_CHECK) flow-gate-top equiv-top
+	$(MAKE) -j 1 $(G58E3_CHECK) flow-gate-top equiv-top
+
+eco3-checks: top-eco3-checks grade-58gbd-eco3-checks
+eco3-checks-cases: top-eco3-checks-cases grade-58gbd-eco3-checks-cases eco3-equiv-release-cases
+
+top-eco3-checks:
+	$(MAKE) -j 1 $(E3_CHECK) flow-gate-top equiv-top check-floorplan-top check-vt check-xprop scan-shift flat-timing
+	$(MAKE) -j 1 top-eco3-tile-under-top
+	$(MAKE) -j 1 handoff-1.4
+	$(MAKE) -j 1 $(E3_HANDOFF) model-check-handoff
+
+top-eco3-checks-cases:
+	$(MAKE) -j 1 $(E3_CHECK) equiv-case-top flow-gate-top-cases check-floorplan-top-cases check-xprop-cases \
+		scan-shift-cases flat-timing-cases
+	$(MAKE) -j 1 top-eco3-tile-under-top-cases
+	$(MAKE) -j 1 $(E3_HANDOFF) model-check-handoff-cases
+
+grade-58gbd-eco3-checks: grade-58gbd-constraints
+	$(MAKE) -j 1 $(G58E3_CHECK) flat-timing scan-shift check-xprop check-floorplan-top check-vt flow-gate-top equiv-top
+	$(MAKE) -j 1 handoff-58gbd-1.4
+	$(MAKE) -j 1 $(G58E3_HANDOFF) model-check-handoff
+	$(MAKE) -j 1 grade-58gbd-eco3-tile-under-top
+	$(MAKE) -j 1 grade-58gbd-eco3-margin
+
+grade-58gbd-eco3-checks-cases: grade-58gbd-constraints
+	$(MAKE) -j 1 $(G58E3_CHECK) flat-timing-cases scan-shift-cases check-floorplan-top-cases check-vt-cases \
+		flow-gate-top-cases equiv-case-top
+	$(MAKE) -j 1 grade-58gbd-eco3-tile-under-top-cases
+	$(MAKE) -j 1 $(G58E3_HANDOFF) model-check-handoff-cases
+
+# Each start's netlist against the patched RTL must end as a difference (exit 1), because its APB outputs follow
+# their registers while the APB reset is asserted.
+eco3_release_case = status=0; $(call equiv_level,top,$(2)) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "CASE $(1) netlist against the ECO 3 RTL PASS: the check failed as expected"; \
+	else echo "CASE $(1) netlist against the ECO 3 RTL FAIL: exit $$status where a difference was expected"; exit 1; fi
+
+eco3-equiv-release-cases:
+	@$(MAKE) -j 1 --no-print-directory EQUIV_NETLIST_top=$(ECO1)/6_final.v eco3-equiv-release-case-one \
+		ECO3_CASE_NAME='release 1.1' ECO3_CASE_DIR=$(E3_VERIFY)/equiv_release_netlist
+	@$(MAKE) -j 1 --no-print-directory EQUIV_NETLIST_top=$(G58E2_TOP)/6_final.v eco3-equiv-release-case-one \
+		ECO3_CASE_NAME='release 1.3' ECO3_CASE_DIR=$(G58E3_VERIFY)/equiv_release_netlist
+
+.PHONY: eco3-equiv-release-case-one
+eco3-equiv-release-case-one: EQUIV_RTL_top = $(call equiv_top_rtl,$(ECO3_TOP_RTL),$(ECO1_TILE_RTL))
+eco3-equiv-release-case-one:
+	@$(call eco3_release_case,$(ECO3_CASE_NAME),$(ECO3_CASE_DIR))
+
+# tile under each ECO top's wires, as for the tops that they start from. TOP names the ECO's top for these targets
+# alone, which have no file as a prerequisite.
+top-eco3-tile-under-top top-eco3-tile-under-top-cases: TOP = $(ECO3)
+top-eco3-tile-under-top top-eco3-tile-under-top-cases: UNDER_TOP_DIR = $(E3_VERIFY)/tile_under_top
+top-eco3-tile-under-top: tile-under-top
+top-eco3-tile-under-top-cases: tile-under-top-cases
+
+G58E3_UNDER_TOP := grade-58gbd-eco3-tile-under-top-func grade-58gbd-eco3-tile-under-top-shift \
+	grade-58gbd-eco3-tile-under-top-cases
+$(G58E3_UNDER_TOP): TOP = $(G58E3_TOP)
+$(G58E3_UNDER_TOP): UNDER_TOP_TILE = $(G58_TILE)
+$(G58E3_UNDER_TOP): UNDER_TOP_GRADE = _58gbd
+$(G58E3_UNDER_TOP): UNDER_TOP_TILE_SDC = constraints/mlsd_tile/mlsd_tile_58gbd.sdc
+grade-58gbd-eco3-tile-under-top-func grade-58gbd-eco3-tile-under-top-cases: UNDER_TOP_DIR = $(G58E3_VERIFY)/tile_under_top
+grade-58gbd-eco3-tile-under-top-shift: UNDER_TOP_DIR = $(G58E3_VERIFY)/tile_under_top_shift
+grade-58gbd-eco3-tile-under-top-shift: UNDER_TOP_MODE = shift
+
+grade-58gbd-eco3-tile-under-top: grade-58gbd-eco3-tile-under-top-func grade-58gbd-eco3-tile-under-top-shift
+grade-58gbd-eco3-tile-under-top-func grade-58gbd-eco3-tile-under-top-shift:
+	@$(call under_top,$(UNDER_TOP_DIR),$(TOP)/6_final.odb)
+grade-58gbd-eco3-tile-under-top-cases: tile-under-top-cases
+
+# the port groups around the grade's hand-off models at or above ECO 2's margin
+grade-58gbd-eco3-margin:
+	@$(PYTHON) tests/model_check/margin.py --model-check $(G58E3_VERIFY)/model_check \
+		--flat $(G58E3_VERIFY)/tile_under_top --margin $(ECO2_MARGIN_PS) | tee $(G58E3_VERIFY)/margin.log; \
+	exit $${PIPESTATUS[0]}
