@@ -567,9 +567,9 @@ APB keeps 4.5 ns. The block gets the rest of the shorter cycle, which leaves
 its paths 76 ps less than in release 1.1. The chip applies the same budgets
 at 827.5 ps, and sign-off's window for the port registers around their mean
 arrival becomes 41.4 ps (5% of the period). In the mode timing of ``make
-grade-58gbd-timing`` on the grade's routed top, setup at SS is +70.0 ps at
-the sample inputs and +71.1 ps at the decision outputs, against +90.1 ps and
-+123.6 ps for release 1.1 at 903.5 ps (``make top-eco1-timing``). Hold at FF does
+grade-58gbd-timing`` on the grade's routed top, setup at SS is +97.7 ps at
+the sample inputs and +30.9 ps at the decision outputs, against +117.8 ps and
++106.9 ps for release 1.1 at 903.5 ps (``make top-eco1-timing``). Hold at FF does
 not depend on the period and is unchanged.
 
 The timing models are the grade's own: ``lib/mlsd_top_{ss,ff}.lib`` of the

@@ -404,11 +404,11 @@ therefore gets a small timing ECO of its own, described below.
      - 903.5 ps
      - 827.5 ps
    * - sample inputs
-     - +90.1 ps
-     - +14.1 ps
+     - +117.8 ps
+     - +41.8 ps
    * - decision outputs
-     - +123.6 ps
-     - +47.6 ps
+     - +106.9 ps
+     - +30.9 ps
    * - transport of the windows
      - +154.3 ps
      - +78.3 ps
@@ -473,7 +473,10 @@ The top's ECO works like the tile's, on the routed ECO 1 top with the grade's
 tile views. It takes the sample input and decision output paths to 70 ps at
 SS and every other core_clk path to 30 ps, which leaves room for the 36 ps by
 which the decision outputs' reference moves between the top alone and flat
-timing. The figures come from the top's ECO stage (``make grade-58gbd-top``):
+timing. The stage reads its constraints ahead of the parasitics, so its own
+port figures count from another reference register than sign-off's. The
+figures below come from the mode timing of ``make grade-58gbd-timing``, which
+reads the parasitics first, as sign-off does:
 
 .. list-table::
    :header-rows: 1
@@ -483,11 +486,11 @@ timing. The figures come from the top's ECO stage (``make grade-58gbd-top``):
      - ECO 1 top
      - After the ECO
    * - sample inputs
-     - +14.1 ps
-     - +70.0 ps
+     - +41.8 ps
+     - +97.7 ps
    * - decision outputs
-     - +47.6 ps
-     - +71.1 ps
+     - +30.9 ps
+     - +30.9 ps
    * - worst of the top (a register bank counter)
      - +14.5 ps
      - +30.2 ps
