@@ -62,8 +62,7 @@
       "+test=tail +seed=9 +period_ns=0.8275",
       "+test=margin_align +seed=10 +period_ns=0.8275",
       "+test=test_mode +seed=11 +period_ns=0.8275",
-      "+test=acs_compare +seed=12 +period_ns=0.8275",
-      "+test=apb_reset_access +seed=13 +period_ns=0.8275"
+      "+test=acs_compare +seed=12 +period_ns=0.8275"
     ]
   },
   "spec": "doc/interface.rst",

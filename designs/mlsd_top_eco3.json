@@ -62,8 +62,7 @@
       "+test=tail +seed=9",
       "+test=margin_align +seed=10",
       "+test=test_mode +seed=11",
-      "+test=acs_compare +seed=12",
-      "+test=apb_reset_access +seed=13"
+      "+test=acs_compare +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -87,7 +87,8 @@ every warm-up depth. The scan ports carry one bit for each chain.
      - out
      - 1 each
      - pclk
-     - APB3 completion and error
+     - APB3 completion and error, pslverr 0 outside the completing cycle of
+       an access that fails
    * - scan_en
      - in
      - 1
@@ -515,8 +516,11 @@ A core reset does not disturb a snapshot transfer, which completes with the
 counts taken at the request. A snapshot requested during a core reset returns
 zeros.
 
-While presetn is low and for two pclk edges after it rises, PREADY is held
-low, so an access begun then waits and completes at the fourth pclk edge after
+While presetn is low, PREADY, PRDATA and PSLVERR are held low from the moment
+it falls, and PREADY stays low for two pclk edges after it rises, so an access
+that was under way or begun then waits and completes at the fourth pclk edge
+after presetn rises. In test mode the registers take presetn without its
+synchronizer, and such an access completes at the second pclk edge after
 presetn rises. An APB reset alone leaves the core running on its levels until the
 transfer of the reset values loads them, which is a level change in
 mid-traffic as above. It also clears BYPASS, which leaves bypass as described.
