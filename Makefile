@@ -201,16 +201,16 @@ unit-tests:
 # continuous integration
 # The RTL is frozen, so CI judges function at both levels: each level's bench, coverage and mutants (the tile's
 # draw is its own), the tile clock check and the search of the ACS compare windows with its bad case, then the flow of both levels through routing, the ECO 1 stage on the
-# routed top, the 58 GBd grade's tile ECO and its top's ECO 2, and the checks of what they built, the flow gate and
-# equivalence of the ECOs among them. The top's mutants
+# routed top, the 58 GBd grade's tile ECO and its top's ECO 2, ECO 3 on both grades' tops, and the checks of what
+# they built, the flow gate and equivalence of the ECOs among them. The top's mutants
 # take longest, so the tile's function and the layouts with their checks run beside them. Sign-off's early run
-# judges each level's constraints and taps on its placed database. The ECO's bench, coverage and mutants run in
-# make signoff.
+# judges each level's constraints and taps on its placed database. ECO 3's bench runs beside the tile's function,
+# since its apb_reset run holds the ECO's test. The ECOs' coverage and mutants run in make signoff.
 SIGNOFF_RUN := signoff run
 SIGNOFF_JOBS := 8
 CI_JOBS := 4
 
-.PHONY: ci ci-function ci-function-top ci-function-tile ci-tile ci-layouts ci-early signoff
+.PHONY: ci ci-function ci-function-top ci-function-tile ci-bench-eco3 ci-tile ci-layouts ci-early signoff
 ci: model-check
 	$(MAKE) -j 3 ci-function-top ci-tile ci-layouts
 
@@ -223,25 +223,29 @@ ci-function-top:
 ci-function-tile:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/mlsd_tile.function
 
+ci-bench-eco3: top-eco3-src
+	$(SIGNOFF_RUN) signoff/mlsd_top_eco3.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/mlsd_top_eco3.function
+
 ci-tile:
-	$(MAKE) -j 1 ci-function-tile tile-clock-check acs-compare-search-check acs-compare-search-case
+	$(MAKE) -j 1 ci-function-tile tile-clock-check acs-compare-search-check acs-compare-search-case ci-bench-eco3
 
 # The tile's views and insertion report feed the top's stages, so the levels are laid out one after the other.
 ci-layouts:
-	$(MAKE) -j 1 tile top top-eco1-src top-eco1-route grade-58gbd-constraints $(G58_TILE)/6_final.odb $(G58E2_TOP)/6_final.odb
-	$(MAKE) -j 1 ci-early ci-flow-checks checks depth-check eco1-ci grade-58gbd-ci grade-58gbd-eco2-ci
+	$(MAKE) -j 1 tile top top-eco1-src top-eco1-route grade-58gbd-constraints $(G58_TILE)/6_final.odb $(G58E2_TOP)/6_final.odb \
+		top-eco3-src $(ECO3)/6_final.odb $(G58E3_TOP)/6_final.odb
+	$(MAKE) -j 1 ci-early ci-flow-checks checks depth-check eco1-ci grade-58gbd-ci grade-58gbd-eco2-ci eco3-ci
 
 ci-early:
 	$(SIGNOFF_RUN) signoff/mlsd_tile.toml --early $(TILE)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_tile.early
 	$(SIGNOFF_RUN) signoff/mlsd_top.toml --early $(TOP)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mlsd_top.early
 
 # Whole sign-off of every level of both grades from the sources: the standard grade's tile first, since the tops read
-# its run, then the release 1.0 top and its ECO 1, then the 58 GBd grade's tile and top and the top's ECO 2; and the
-# project's own scripts on each for what the command does not measure. The tops are signed off one after the other:
+# its run, then the release 1.0 top and its ECO 1, then the 58 GBd grade's tile and top and the top's ECO 2, then
+# ECO 3 on both grades' tops; and the project's own scripts on each for what the command does not measure. The tops are signed off one after the other:
 # side by side two of them ran out of memory.
-.PHONY: signoff-standard signoff-58gbd signoff-58gbd-eco2
+.PHONY: signoff-standard signoff-58gbd signoff-58gbd-eco2 signoff-eco3
 
-signoff: signoff-standard signoff-58gbd signoff-58gbd-eco2
+signoff: signoff-standard signoff-58gbd signoff-58gbd-eco2 signoff-eco3
 
 signoff-standard:
 	$(MAKE) tile top top-eco1
@@ -262,3 +266,10 @@ signoff-58gbd-eco2:
 	$(MAKE) grade-58gbd-eco2
 	$(SIGNOFF_RUN) signoff/mlsd_top_58gbd_eco2.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) grade-58gbd-eco2-checks
+
+# The grade's ECO 3 top reads the grade tile's sign-off run, which signoff-58gbd makes.
+signoff-eco3:
+	$(MAKE) eco3
+	$(SIGNOFF_RUN) signoff/mlsd_top_eco3.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_RUN) signoff/mlsd_top_58gbd_eco3.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) eco3-checks eco3-bench-case eco3-reset-outputs

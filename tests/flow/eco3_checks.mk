@@ -44,7 +44,8 @@ eco3-ci: grade-58gbd-constraints
 	$(MAKE) -j 1 $(G58E3_CHECK) flow-gate-top equiv-top
 
 eco3-checks: top-eco3-checks grade-58gbd-eco3-checks
-eco3-checks-cases: top-eco3-checks-cases grade-58gbd-eco3-checks-cases eco3-equiv-release-cases
+eco3-checks-cases: top-eco3-checks-cases grade-58gbd-eco3-checks-cases eco3-equiv-release-cases eco3-bench-case \
+	eco3-reset-outputs-case
 
 top-eco3-checks:
 	$(MAKE) -j 1 $(E3_CHECK) flow-gate-top equiv-top check-floorplan-top check-vt check-xprop scan-shift flat-timing
@@ -115,3 +116,26 @@ grade-58gbd-eco3-margin:
 	@$(PYTHON) tests/model_check/margin.py --model-check $(G58E3_VERIFY)/model_check \
 		--flat $(G58E3_VERIFY)/tile_under_top --margin $(ECO2_MARGIN_PS) | tee $(G58E3_VERIFY)/margin.log; \
 	exit $${PIPESTATUS[0]}
+
+# ECO 3's apb_reset run on ECO 1's RTL must fail at the first access that presetn cuts, since PREADY is high at its
+# completing edge.
+.PHONY: eco3-bench-case
+eco3-bench-case: top-eco1-src top-eco3-src
+	@mkdir -p $(E3_VERIFY)
+	@bash tests/eco3/bench_case.sh $(E3_VERIFY)/bench_case > $(E3_VERIFY)/bench_case.log 2>&1 || \
+		{ echo "CASE ECO 1's RTL FAIL: the bench did not build, log in $(E3_VERIFY)/bench_case.log"; exit 1; }
+	@if grep -q 'exit [1-9]' $(E3_VERIFY)/bench_case.log && \
+		grep -q 'so the access completes in the APB reset' $(E3_VERIFY)/bench_case/run.log; then \
+		echo "CASE ECO 1's RTL PASS: the apb_reset run failed as expected: $$(grep -o 'apb_reset: write[^,]*' $(E3_VERIFY)/bench_case/run.log | head -n 1)"; \
+	else echo "CASE ECO 1's RTL FAIL: log in $(E3_VERIFY)/bench_case.log and $(E3_VERIFY)/bench_case/run.log"; exit 1; fi
+
+# The delay report must fail on a top without ECO 3, where presetn reaches no APB output.
+.PHONY: eco3-reset-outputs-case
+eco3-reset-outputs-case: $(ECO1)/6_final.odb
+	@mkdir -p $(E3_VERIFY)/reset_outputs_case
+	@status=0; env BUILD_DIR=$(E3_VERIFY)/reset_outputs_case FLOW_THREADS=$(CHECK_THREADS) RESET_DB=$(ECO1)/6_final.odb \
+		RESET_SPEF=$(ECO1)/6_final.spef RESET_MODE=func RESET_SDC=constraints/mlsd_top/func.sdc RESET_SLVT=0 \
+		$(PNR_RUN) flow/mlsd_top/reset_outputs.tcl > $(E3_VERIFY)/reset_outputs_case/run.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'of the 34 APB outputs have a timed path from presetn' $(E3_VERIFY)/reset_outputs_case/run.log; then \
+		echo "CASE release 1.1's top PASS: the report failed as expected: $$(grep -o '[0-9]* of the 34 APB outputs[^"]*' $(E3_VERIFY)/reset_outputs_case/run.log | head -n 1)"; \
+	else echo "CASE release 1.1's top FAIL: exit $$status, log in $(E3_VERIFY)/reset_outputs_case/run.log"; exit 1; fi
