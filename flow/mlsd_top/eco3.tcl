@@ -1,6 +1,6 @@
-# mlsd_top ECO 3 on a routed top: PRDATA, PREADY and PSLVERR are held low while the APB reset is asserted. Each
-# output's last buffer now drives an AND gate with the APB reset select, placed in free sites beside it, and one new
-# buffer carries the reset to the gates. Only the touched nets are routed again.
+# mlsd_top ECO 3 on a routed top: PRDATA, PREADY and PSLVERR are held low while the APB reset is asserted. An AND
+# gate with the APB reset select goes ahead of each output's last buffer, which still drives the port, in free sites
+# beside it, and one new buffer carries the reset to the gates. Only the touched nets are routed again.
 
 set top_corners {ss ff}
 source flow/mlsd_top/setup.tcl
@@ -34,8 +34,9 @@ set eco_cells {}
 list_row_cells
 set removed_fill {}
 
-# outputs and their drivers
-# Each output's net must hold only its driver and the port, so that the gate takes nothing but the port's load.
+# outputs and their last buffers
+# Each output's net must hold only its driver and the port, and the driver must be a buffer, which keeps a buffer
+# between the new gate and the port.
 set outputs {}
 for {set bit 0} {$bit < 32} {incr bit} {
     lappend outputs "prdata\[$bit\]"
@@ -51,6 +52,9 @@ foreach port $outputs {
         error "port $port: its net [$net getName] has [llength $iterms] cell pins, expected only its driver"
     }
     set driver [lindex $iterms 0]
+    if {![get_property [lib_cell_of [$driver getInst]] is_buffer]} {
+        error "port $port: its driver [[$driver getInst] getName] is no buffer"
+    }
     dict set drivers $port $driver
     lassign [[$driver getInst] getLocation] x y
     incr sum_x $x
@@ -78,18 +82,18 @@ set reset_held [new_net eco3_apb_reset_n]
 connect $reset_buffer A $reset_source
 connect $reset_buffer Y $reset_held
 
-# one gate an output
+# one gate an output, between the last buffer and what fed it
 foreach port $outputs {
-    set driver [dict get $drivers $port]
-    set port_net [$driver getNet]
+    set buffer [[dict get $drivers $port] getInst]
+    set buffer_input [$buffer findITerm A]
+    set data [$buffer_input getNet]
     set name [string map {[ _ ] {}} $port]
-    set gate [place_eco_cell eco3_${name}_hold AND2x2_ASAP7_75t_L [[$driver getInst] getLocation]]
-    set data [new_net eco3_${name}_data]
-    $driver disconnect
-    $driver connect $data
+    set gate [place_eco_cell eco3_${name}_hold AND2x2_ASAP7_75t_L [$buffer getLocation]]
+    set held [new_net eco3_${name}_held]
     connect $gate A $data
     connect $gate B $reset_held
-    connect $gate Y $port_net
+    connect $gate Y $held
+    connect $buffer A $held
 }
 
 global_connect
