@@ -85,6 +85,24 @@ mlsd_top_58gbd_eco2,setup_slack_ns,0.035721
 mlsd_top_58gbd_eco2,synth_cells,8538
 mlsd_top_58gbd_eco2,timed_endpoints,22643
 mlsd_top_58gbd_eco2,wire_length_um,436290
+mlsd_top_58gbd_eco3,bench_cycles,4963
+mlsd_top_58gbd_eco3,bench_latency_cycles,13
+mlsd_top_58gbd_eco3,bench_symbols_per_cycle,48
+mlsd_top_58gbd_eco3,bench_warmup_depth,5
+mlsd_top_58gbd_eco3,cell_area_um2,2665.17
+mlsd_top_58gbd_eco3,core_area_um2,111229
+mlsd_top_58gbd_eco3,die_area_um2,112678
+mlsd_top_58gbd_eco3,excepted_endpoints,3362
+mlsd_top_58gbd_eco3,exceptions,27
+mlsd_top_58gbd_eco3,hold_slack_ns,0.014009
+mlsd_top_58gbd_eco3,latency_depth_adjusted_cycles,12
+mlsd_top_58gbd_eco3,max_delays_ns,15.8275
+mlsd_top_58gbd_eco3,period_ns,0.8275
+mlsd_top_58gbd_eco3,power_mw,192.428
+mlsd_top_58gbd_eco3,setup_slack_ns,0.035723
+mlsd_top_58gbd_eco3,synth_cells,8851
+mlsd_top_58gbd_eco3,timed_endpoints,22643
+mlsd_top_58gbd_eco3,wire_length_um,436520
 mlsd_top_eco1,bench_cycles,4855
 mlsd_top_eco1,bench_latency_cycles,13
 mlsd_top_eco1,bench_symbols_per_cycle,48
@@ -103,3 +121,21 @@ mlsd_top_eco1,setup_slack_ns,0.096447
 mlsd_top_eco1,synth_cells,8538
 mlsd_top_eco1,timed_endpoints,22643
 mlsd_top_eco1,wire_length_um,436290
+mlsd_top_eco3,bench_cycles,4855
+mlsd_top_eco3,bench_latency_cycles,13
+mlsd_top_eco3,bench_symbols_per_cycle,48
+mlsd_top_eco3,bench_warmup_depth,5
+mlsd_top_eco3,cell_area_um2,2665.17
+mlsd_top_eco3,core_area_um2,111229
+mlsd_top_eco3,die_area_um2,112678
+mlsd_top_eco3,excepted_endpoints,3362
+mlsd_top_eco3,exceptions,27
+mlsd_top_eco3,hold_slack_ns,0.014009
+mlsd_top_eco3,latency_depth_adjusted_cycles,12
+mlsd_top_eco3,max_delays_ns,15.9035
+mlsd_top_eco3,period_ns,0.9035
+mlsd_top_eco3,power_mw,12.2091
+mlsd_top_eco3,setup_slack_ns,0.096449
+mlsd_top_eco3,synth_cells,8851
+mlsd_top_eco3,timed_endpoints,22643
+mlsd_top_eco3,wire_length_um,436520
