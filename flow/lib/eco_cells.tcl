@@ -246,3 +246,50 @@ proc connect {inst pin net} {
 proc new_net {name} {
     return [odb::dbNet_create [ord::get_db_block] $name]
 }
+
+# The end of an ECO stage: the changed nets routed again, fill where a cut filler left a gap, the database, DEF and
+# netlist written, and timing on the extracted wires. The new cells' names begin with prefix.
+proc finish_eco_stage {prefix before} {
+    global build_dir kit_fillers removed_fill top_corners sdc_file
+    set block [ord::get_db_block]
+    set filler [string toupper $prefix]_FILLER_
+    global_connect
+    check_placement -verbose
+    puts "eco: [unroute_changed_nets $before] nets to route again"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/6_final_drc.rpt
+    check_route_violations $build_dir/6_final_drc.rpt
+
+    # fill where a cut filler left a gap
+    filler_placement -prefix ${filler} $kit_fillers
+    global_connect
+    check_placement -verbose
+    set refilled 0
+    foreach inst [$block getInsts] {
+        if {[string match ${filler}* [$inst getName]]} {
+            incr refilled
+        }
+    }
+    puts "fill: [llength $removed_fill] cells removed under the new cells, $refilled added in the gaps"
+
+    write_db $build_dir/6_final.odb
+    write_def $build_dir/6_final.def
+    write_verilog -remove_cells $kit_fillers $build_dir/6_final.v
+
+    # timing on extracted wires, the constraints read again on them
+    extract_wires $build_dir/6_final.spef $top_corners
+    read_sdc $sdc_file
+    write_sdc $build_dir/6_final.sdc
+    unset_case_analysis [get_ports scan_en]
+    foreach corner $top_corners {
+        puts [format "%s: setup %.1f ps (total %.1f), hold %.1f ps (total %.1f)" $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout
+    set report $build_dir/6_final_timing.rpt
+    report_checks -path_delay max -scenes ss -through [get_pins ${prefix}_*/Y] -group_path_count 4 -fields {slew cap fanout} -digits 1 > $report
+    report_checks -path_delay min -scenes ff -through [get_pins ${prefix}_*/Y] -group_path_count 4 -fields {slew cap fanout} -digits 1 >> $report
+    report_top_paths $build_dir/6_final_paths.rpt $top_corners
+    report_top_cells
+}
