@@ -34,7 +34,7 @@ $(ECO1)/1_synth.v: $(ECO1)/1_synth.md5
 	$(call run_stage,$(ECO1)/1_synth.log,SYNTH_MACRO_LIBS=$(TILE_LIB_SS) $(SYNTH_RUN) mlsd_top $@ constraints/mlsd_top/func.sdc $(ECO1) $(ECO1_TOP_RTL))
 
 # the ECO stage on the routed 1.0 top: gates, fill, incremental route, final database and timing
-$(ECO1)/6_final.md5: $(ECO1_START) $(TOP_CLOCKED) $(TOP_SDC) flow/mlsd_top/eco1.tcl flow/lib/eco_cells.tcl FORCE
+$(ECO1)/6_final.md5: $(ECO1_START) $(TOP_CLOCKED) $(TOP_SDC) flow/mlsd_top/eco1.tcl flow/mlsd_top/eco_cells.tcl FORCE
 	$(call content_stamp,$(PNR_RUN))
 
 $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1)/6_final.sdc $(ECO1)/6_final.spef &: $(ECO1)/6_final.md5

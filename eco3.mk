@@ -33,7 +33,7 @@ $(ECO3)/1_synth.v: $(ECO3)/1_synth.md5
 	$(call run_stage,$(ECO3)/1_synth.log,SYNTH_MACRO_LIBS=$(TILE_LIB_SS) $(SYNTH_RUN) mlsd_top $@ constraints/mlsd_top/func.sdc $(ECO3) $(ECO3_TOP_RTL))
 
 # The ECO stage of one top: its folder, its start, the tile's views and whether the start holds SLVT cells.
-ECO3_STAGE_INPUTS := $(TOP_SETUP) flow/lib/asap7_slvt.tcl flow/lib/eco_cells.tcl flow/mlsd_top/eco3.tcl
+ECO3_STAGE_INPUTS := $(TOP_SETUP) flow/lib/asap7_slvt.tcl flow/mlsd_top/eco_cells.tcl flow/mlsd_top/eco3.tcl
 
 $(ECO3)/6_final.md5: $(ECO1)/6_final.odb $(ECO1)/6_final.spef $(TILE_VIEWS) $(TOP_SDC) $(ECO3_STAGE_INPUTS) FORCE
 	$(call content_stamp,$(PNR_RUN))

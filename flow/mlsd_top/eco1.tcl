@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set eco_cells {}
 
-source flow/lib/eco_cells.tcl
+source flow/mlsd_top/eco_cells.tcl
 
 # The rows' cells and fill are listed once, before any cell is added.
 list_row_cells

@@ -5,7 +5,7 @@
 set top_corners {ss ff}
 source flow/mlsd_top/setup.tcl
 source flow/lib/asap7_slvt.tcl
-source flow/lib/eco_cells.tcl
+source flow/mlsd_top/eco_cells.tcl
 set sdc_file $::env(ECO_SDC)
 
 read_db $::env(ECO_START)
