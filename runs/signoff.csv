@@ -134,7 +134,7 @@ mlsd_top_eco3,hold_slack_ns,0.014009
 mlsd_top_eco3,latency_depth_adjusted_cycles,12
 mlsd_top_eco3,max_delays_ns,15.9035
 mlsd_top_eco3,period_ns,0.9035
-mlsd_top_eco3,power_mw,12.2091
+mlsd_top_eco3,power_mw,179.909
 mlsd_top_eco3,setup_slack_ns,0.096449
 mlsd_top_eco3,synth_cells,8851
 mlsd_top_eco3,timed_endpoints,22643
