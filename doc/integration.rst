@@ -682,3 +682,33 @@ extracted from the same wires.
 The grade's top sign-off run puts the block at 192.4 mW on the workload at
 827.5 ps (14.94 mW a tile), against 179.9 mW for release 1.1, with a static
 drop of 1.52% at the top and 0.72% in a tile (run record "58 GBd grade").
+
+Release 1.4
+-----------
+
+Release 1.4 brings ECO 3 to the top of each grade, on release 1.1's top for
+the standard grade and on release 1.3's for the 58 GBd grade (run record
+"ECO 3"). It holds PRDATA, PREADY and PSLVERR low from the moment presetn
+falls, as the interface specification's section Resets says. In releases
+1.0 to 1.3 the three outputs follow their registers until the first pclk
+edge in the reset, so an access whose completing edge is that edge completes
+in the reset, and a write is then lost. A chip whose APB master can hold an
+access across presetn, or whose bus reset is not the block's presetn, should
+take release 1.4.
+
+The change is an AND gate after each output's last buffer, driven by the
+APB reset select, 35 cells beside the APB pins with no other cell, pin, clock
+path or wire outside their 70 nets changed. The outline, pins, LEF, power and
+clocks on this page hold unchanged, and so do the sample and decision arcs.
+The APB outputs' clock-to-output arcs take the gate's delay. presetn now
+reaches the three outputs without a clock, at most 553.8 ps after it falls at
+SS in functional use and 479.2 ps in test mode (``make eco3-reset-outputs``).
+The timing models hold no arc from presetn, which is asynchronous, so the chip
+times nothing from it to the APB outputs.
+
+``make handoff-1.4`` builds the standard grade's hand-off in
+``build/handoff_1_4/`` and ``make handoff-58gbd-1.4`` the 58 GBd grade's in
+``build/handoff_58gbd_1_4/``, each with the files and ``MANIFEST`` of the
+table under Hand-off. Each differs from the release it starts from (1.1 and
+1.3) only in the top's GDS, Liberty, netlist and parasitics, and its top LEF
+is that release's file.
