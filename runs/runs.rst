@@ -362,6 +362,38 @@ come from the ``signoff`` command. Area is standard-cell area in um2.
      - n/a
      - `grade_58gbd_eco2`_
 
+   * - ECO 3 stage, standard and 58 GBd tops
+     - top
+     - 35 cells placed, 70 nets routed again
+     - +90.5 and +30.2 (flow)
+     - 0
+     - +14.7 (flow)
+     - 0
+     - 0
+     - 2,665
+     - `eco3`_
+   * - ECO 3 first whole runs, both tops
+     - top
+     - whole run, FAIL on goals (71 nets rerouted of 70), the standard top
+       also on levels (no tile run on the machine)
+     - +96.4 and +35.7 (sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,665
+     - `eco3`_
+   * - ECO 3 whole run (standard) and release runs (both tops)
+     - top
+     - whole run, PASS (30), and release runs, PASS (31 each)
+     - +96.4 and +35.7 (sign-off)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,665
+     - `eco3`_
+
 The RTL was frozen at commit ``ed2d140``, after the reset selects were built
 from kit cells to close the top's reset crossing. The whole runs above are on
 that RTL, and ``signoff.csv`` holds their recorded figures.
@@ -379,3 +411,4 @@ that RTL, and ``signoff.csv`` holds their recorded figures.
 .. _grade_58gbd: grade_58gbd.rst
 .. _acs_compare_bench: acs_compare_bench.rst
 .. _grade_58gbd_eco2: grade_58gbd_eco2.rst
+.. _eco3: eco3.rst
